@@ -177,6 +177,33 @@ Each row is one run of the flow that decided something. Slack is at the SS corne
      - 0 (global)
      - not written
      - 23,965
+   * - 2026-12-24-place-10
+     - 8149e44 (RTL of b19364c)
+     - placement with scan swap and stitch, setup repair with SLVT
+     - -7.4
+     - -25
+     - 10.0
+     - not routed
+     - not routed
+     - 22,429
+   * - 2026-12-24-cts-3
+     - 8149e44
+     - clock tree with the SRAM schedule, setup and hold repair
+     - -4.8
+     - -12
+     - 6.1 (SS), 4.8 (FF)
+     - not routed
+     - not routed
+     - 23,947
+   * - 2026-12-24-grt-7
+     - 8149e44
+     - global route, electrical and hold repair
+     - -208
+     - -166,231
+     - -22.2
+     - 0
+     - not routed
+     - 24,024
 
 First synthesis (2026-12-23-synth-1)
 ------------------------------------
@@ -356,3 +383,28 @@ CI from a clean clone of 5938a6a
 --------------------------------
 
 .ci/run on a clean clone of 5938a6a (the frozen RTL) with an empty HOME passed every step in 1,358 s: the model's 13 tests, the function checks (lock, design, bench 17 of 17, coverage 99.32% of lines and 98.84% of branches, mutants 86.7% and 80.0% with 8 survivors) beside the flow through placement at 8 threads, the early sign-off (lock, placement, exceptions, constrained, sdc) and the floorplan check (51 of 51; utilization 53.79%, core 286.42 x 144.72 um). The mutants are drawn from the RTL, so the frozen RTL has a draw of its own, with two survivors not seen before (dpa_label_window.sv:350, dpa_cmap_dense.sv:61).
+
+Release run of the frozen RTL (2026-12-24-place-10, -cts-3, -grt-7)
+-------------------------------------------------------------------
+
+``make gds ROUTE_ITERATIONS=1`` on 8149e44 (the RTL of b19364c) rebuilt every stage. Synthesis took 586 s, placement 641 s at 4 threads, the clock tree 1,193 s and global routing 1,268 s at 8 threads.
+
+Placement gave -7.4 ps of setup slack (TNS -25 ps) and +10.0 ps of hold at SS with ideal clocks, 137,782 instances and 22,429 um2 of cells with macros. The floorplan check passed 51 of 51 (utilization 53.79%, core 286.42 x 144.72 um, 16 chains of 1,338 to 1,339 flip-flops). After the tree and its repair, setup was -4.8 ps at SS (TNS -11.7 ps) and hold +6.1 ps at SS and +4.8 ps at FF, on placement parasitics, with 149,856 instances.
+
+The own checks on build/flow/cts.odb, parasitics estimated from placement:
+
+::
+
+    FAIL SS/core_clk/insertion: 479.5 ps at u_label.u_window.fetch_dropped[1]$_SDFFE_PP0P_/CLK, at most 350 (mean 428.1 ps over 21171 registers)
+    FAIL SS/core_clk/skew: 113.1 ps ... at most 80
+    FAIL TT/core_clk/insertion: 366.0 ps ...
+    PASS FF/core_clk/insertion: 302.5 ps ...
+    FAIL FF/core_clk/skew: 81.4 ps ...
+    FAIL SS/schedule/lbuf: built -7.5 ps at u_label.u_lbuf_mem.u_macro/rclk, listed -42 ps, within 20
+    FAIL SS/schedule/ring: built 9.9 ps at u_ring.u_ring_bank0.u_macro/clk, listed -20 ps, within 20
+    FAIL FF/schedule/table: built -22.0 ps at u_label.u_ltab_mem1.u_macro/rclk, listed -50 ps, within 20
+    clock: 11 passed, 10 failed
+    PASS hold_buffers: 9472 cells named hold*, 690.5 of 21289.9 um2 (3.24%), under 8%
+    PASS slvt: 562 of 145211 cells in SLVT (0.39%), at most 35%
+
+Global routing left no overflow (M2 61.5%, M4 50.8%, M6 21.3% used, 1.55 m of wire) and added 813 hold buffers. On global-route parasitics the worst setup slack is -208.0 ps (TNS -166.2 ns) and 22.2 ps of hold remain on the pixel inputs (pix_data to u_input.ring_pixels). Nine of the ten worst paths are the label table's combine stage, from u_label.u_table.stage_after[0][0] to result_data[0]. On them the register's output drives 51 loads through two buffers with 142 and 150 ps slews, an AO21x1 drives 15.9 fF with a 250 ps slew, and the clock tree's upper wires add 32 and 53 ps, so the same path that needed 1,090 ps on placement parasitics (cts-2) needs 1,379 ps from clock to data here. The global-route stage repairs slew and hold but not setup (setup repair there stopped with an assertion in the resizer's journal in an earlier run), so timing was far from met when detailed routing started. The run went on because a routed, filled GDS was needed for the first whole sign-off run.
