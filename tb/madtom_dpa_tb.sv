@@ -489,10 +489,26 @@ module madtom_dpa_tb;
           put_pixel(slot, row + r, column + c, 17000);
     endfunction
 
+    static function void put_waiting_band(input int slot, input int top, input int word,
+                                          input bit reach);
+      for (int back = 1; back <= 3; back++) begin
+        put_block(slot, top, 16 * (word - back));
+        put_block(slot, top, 16 * (word - back) + 6);
+        put_block(slot, top, 16 * (word - back) + 11);
+      end
+      if (!reach) begin
+        put_block(slot, top, 16 * word);
+        put_block(slot, top, 16 * word + 6);
+      end
+      for (int r = 0; r < 4; r++)
+        put_pixel(slot, top + r, 16 * word + 14 + reach, (r == 1) ? 300 : 100);
+      if (reach)
+        put_pixel(slot, top + 1, 16 * word + 16, 100);
+    endfunction
+
     static function void make_cut_frame(input int slot, input config_t settings,
                                         input string name);
       int top;
-      int word;
       clear_slot(slot, name);
       slot_config[slot] = settings;
       for (int band = 0; band < 28; band++) begin
@@ -513,16 +529,7 @@ module madtom_dpa_tb;
             put_block(slot, top, 64 * pair + 48);
           end
         end else if (band % 4 == 1) begin
-          word = 3 + (5 * (band / 4)) % 13;
-          for (int back = 1; back <= 3; back++) begin
-            put_block(slot, top, 16 * (word - back));
-            put_block(slot, top, 16 * (word - back) + 6);
-            put_block(slot, top, 16 * (word - back) + 11);
-          end
-          put_block(slot, top, 16 * word);
-          put_block(slot, top, 16 * word + 6);
-          for (int r = 0; r < 4; r++)
-            put_pixel(slot, top + r, 16 * word + 14, (r == 1) ? 300 : 100);
+          put_waiting_band(slot, top, 3 + (5 * (band / 4)) % 13, 0);
         end else begin
           put_block(slot, top, ((band / 4) % 2 == 0) ? 16 * 14 + 8 : 16 * ((band / 4) % 15));
           put_block(slot, top, 16 * 15 + 4 * ((band / 4) % 3));
@@ -530,6 +537,11 @@ module madtom_dpa_tb;
         for (int column = band % 8; column < 256; column += 8)
           put_pixel(slot, top + 5, column, 80 + (7 * column + 13 * band) % 520);
       end
+
+      // The small droplet of the last band reaches into the next word, and no block shares its
+      // first word. It leaves the queue just after the read of that word in the row above, so
+      // the next word of that row, still to be read and outside every box, must not be flagged.
+      put_waiting_band(slot, 232, 12, 1);
     endfunction
 
     // Single pixels of 240 photons or more. A single bypasses placement, so none of them
@@ -603,6 +615,39 @@ module madtom_dpa_tb;
           foreach (ring[pixel])
             put_pixel(slot, top + 1 + ring[pixel][0], base + ring[pixel][1],
                       (pixel == 8) ? 2600 : 150 + probe_charge(top + pixel, base) % 250);
+        end
+      end
+    endfunction
+
+    // Each droplet of the window frame starts as two in its third row: A, which comes down
+    // from the two rows above, and a pixel Y that the next pixel X joins to A, so that Y's
+    // word holds two labels. In the last row a segment absorbs that droplet into a single
+    // pixel B on the left, two words before a pixel under Y and X. The label graph lags the
+    // merge by a beat, so the window must see Y and X on B's label, or the droplet counts
+    // twice. The last pixel holds the peak, and neither part would hold a photon alone.
+    // Beside them, pairs of equal charge across a word boundary go to the left pixel.
+    static function void make_window_frame(input int slot, input config_t settings,
+                                           input string name);
+      int top;
+      int base;
+      int charge;
+      int loop [16][2] = '{'{0, 10}, '{0, 11}, '{0, 12}, '{1, 5}, '{1, 6}, '{1, 7}, '{1, 8},
+                           '{1, 9}, '{1, 13}, '{2, 2}, '{2, 4}, '{2, 8}, '{2, 11}, '{2, 12},
+                           '{3, 3}, '{3, 11}};
+      clear_slot(slot, name);
+      slot_config[slot] = settings;
+      for (int band = 0; band < 31; band++) begin
+        top = 8 * band + 1;
+        for (int unit = 0; unit < 8; unit++) begin
+          base = 32 * unit + 16;
+          foreach (loop[pixel])
+            put_pixel(slot, top + loop[pixel][0], base + loop[pixel][1],
+                      (pixel == 15) ? 30000 : 3300);
+        end
+        for (int unit = 0; unit < 15; unit++) begin
+          charge = 20000 + probe_charge(top, unit) % 5000;
+          put_pixel(slot, top + 5, 16 * unit + 15, charge);
+          put_pixel(slot, top + 5, 16 * unit + 16, charge);
         end
       end
     endfunction
@@ -1387,21 +1432,13 @@ module madtom_dpa_tb;
       expect_stress_counters(3);
     endtask
 
-    static task run_single();
+    static task run_frames(input int frames);
       int id;
       reset_both();
-      play_frame(0, 0, id);
-      wait_quiet();
-      expect_counters(1);
-    endtask
-
-    static task run_singles();
-      int id;
-      reset_both();
-      for (int slot = 0; slot < 4; slot++)
+      for (int slot = 0; slot < frames; slot++)
         play_frame(slot, 0, id);
       wait_quiet();
-      expect_counters(4);
+      expect_counters(frames);
     endtask
 
     static task run_frame_edges();
@@ -1987,6 +2024,11 @@ module madtom_dpa_tb;
         steps::place_droplets(slot);
       end
     end
+    if (test == "blocks") begin
+      steps::make_window_frame(1, PEAK_CONFIG, "window frame");
+      steps::find_droplets(1);
+      steps::place_droplets(1);
+    end
     if (test == "deadline") begin
       steps::find_droplets(0);
       steps::make_cut_frame(2, CUT_CONFIG, "cut frame");
@@ -1997,8 +2039,8 @@ module madtom_dpa_tb;
     case (test)
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
-      "singles":     steps::run_singles();
-      "blocks":      steps::run_single();
+      "singles":     steps::run_frames(4);
+      "blocks":      steps::run_frames(2);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     steps::run_pair(1);
       "deadline":    steps::run_deadline();
