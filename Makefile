@@ -64,9 +64,10 @@ grt: cts
 # kernel killed it. Two malloc arenas made pin access ten times slower, so the
 # router runs on jemalloc where the machine has it (Debian package libjemalloc2).
 ROUTE_MALLOC ?= $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-# ROUTE_ITERATIONS caps the router's passes; its first pass alone took 73
-# minutes at 8 threads.
-ROUTE_ITERATIONS ?= 6
+# ROUTE_ITERATIONS is the number of router passes. The first takes over an hour
+# at 8 threads and the second about two more, so the release runs stop after
+# the first and sign-off counts the router's markers.
+ROUTE_ITERATIONS ?= 1
 route: grt
 	$(call stage,route,flow/config.tcl flow/route.tcl $(BUILD)/grt.stamp,$(BUILD)/route.odb,$(OPENROAD_BIN) -version; echo $(ROUTE_ITERATIONS),\
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD_LATE) flow/route.tcl)

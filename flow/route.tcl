@@ -11,12 +11,13 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # detailed route
-# Iterations are capped so that a congested run still ends and reports its
-# markers, which the routing check then counts. The stock limit is 64.
+# Passes are capped so that a congested run still ends and reports its
+# markers, which the routing check then counts. The router runs passes 0 to
+# the given end pass, so the end pass is one less than the count.
 set route_iterations $::env(ROUTE_ITERATIONS)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter [expr {$route_iterations - 1}] -drc_report_iter_step 10 -verbose 1
 
 # The kit has no antenna rules, so this reports nothing to repair.
 check_antennas -report_file $reports/route_antennas.rpt
