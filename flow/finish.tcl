@@ -11,8 +11,10 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # fill every gap in the rows
+# The placer fills each implant region with its own flavour, so the repair
+# flavour's fillers are needed next to its cells.
 set fillers {}
-foreach flavour $flavours {
+foreach flavour [concat $flavours $repair_flavours] {
   lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour \
     DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour \
     DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour
