@@ -46,12 +46,12 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - In RVT, the forwarding select, a three-operand saturating add and the write mux of the label-table loop reach about 1,370 ps against the 1,000 ps of the hand-off sheet.
      - Serious
      - Forwarding selects are computed at issue, a cycle ahead, and the loop holds one mux and the combine (add, compare and select) between the macro's read and the write register.
-     - Clock tree 2026-12-24-cts-2 (runs/, placement parasitics at SS): the macro read to u_label.u_table.stage_data takes 388 ps from the read clock, and the combine stage from stage_after to result_data takes 1,090 ps from clock to data, over the 1,000 ps budget, while the 1,250 ps cycle is met by 79.9 ps. Listed as open (table_loop).
+     - Clock tree 2026-12-24-cts-2 (runs/, placement parasitics at SS): the macro read to u_label.u_table.stage_data takes 388 ps from the read clock, and the combine stage from stage_after to result_data takes 1,090 ps from clock to data, over the 1,000 ps budget, while the 1,250 ps cycle is met by 79.9 ps. On the frozen RTL's global route (2026-12-24-grt-7) the same stage takes 1,379 ps and is the worst path (-208.0 ps). Listed as open (table_loop).
    * - R8
      - The skew schedule named eight macro clock pins where there are twelve, and a 60 ps offset built from buffers is about 28 ps at FF, so one value cannot hold at both corners.
      - Moderate
      - All twelve pins are listed, each within 20 ps of the built offset at SS and FF, and about 75 ps at most when built from buffers.
-     - ``make check_clock`` on the clock tree of 2026-12-24-cts-2: cmap and ring within 20 ps at SS and FF; the table and label-buffer taps land 20 to 30 ps short, since their values came from an earlier placement. Listed as open (clock_schedule).
+     - ``make check_clock`` on the clock tree of the frozen RTL (2026-12-24-cts-3): cmap within 20 ps at SS and FF and the table at SS; the label buffer lands 34 to 42 ps short, the ring 30 ps late and the table 28 ps short at FF, since the values came from an earlier placement. Listed as open (clock_schedule).
    * - R9
      - The first cell-area estimate of 5,700 um2 was below the flip-flops alone (about 4,000 um2 as scan flip-flops).
      - Moderate
@@ -61,7 +61,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - Stock RVT clock trees of this size reach about 480 ps of insertion delay against 350 ps.
      - Moderate
      - LVT clock buffers and gates, clock wires estimated on M5 to M7.
-     - ``make check_clock`` on the clock tree of 2026-12-24-cts-2: 495.5 ps at SS, 376.4 ps at TT, 309.8 ps at FF with LVT buffers and clock wires on M5. The gated branches nest two gates deep. Listed as open (core_clk_insertion).
+     - ``make check_clock`` on the clock tree of the frozen RTL (2026-12-24-cts-3): 479.5 ps at SS, 366.0 ps at TT, 302.5 ps at FF with LVT buffers and clock wires on M5. The gated branches nest two gates deep. Listed as open (core_clk_insertion).
    * - R11
      - A droplet that starts beside one closed for overflow has the closed droplet's pixels in its window. The flood fill takes them, the new droplet's photon lands on the closed droplet's peak and overwrites its count. Such a window can also hold more than 16 pixels.
      - Serious

@@ -204,6 +204,24 @@ Each row is one run of the flow that decided something. Slack is at the SS corne
      - 0
      - not routed
      - 24,024
+   * - 2026-12-24-route-4
+     - 8149e44
+     - detailed route with ROUTE_ITERATIONS=1, which ran a second pass; stopped in it
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global)
+     - 83,151 after the first pass
+     - 24,024
+   * - 2026-12-24-route-5
+     - b5f57bb
+     - detailed route, one pass, then fill and GDS (074ecf5)
+     - see the sign-off run
+     - see the sign-off run
+     - see the sign-off run
+     - 0 (global)
+     - 83,151 counted by the router, 49,319 markers reported
+     - 24,024
 
 First synthesis (2026-12-23-synth-1)
 ------------------------------------
@@ -408,3 +426,17 @@ The own checks on build/flow/cts.odb, parasitics estimated from placement:
     PASS slvt: 562 of 145211 cells in SLVT (0.39%), at most 35%
 
 Global routing left no overflow (M2 61.5%, M4 50.8%, M6 21.3% used, 1.55 m of wire) and added 813 hold buffers. On global-route parasitics the worst setup slack is -208.0 ps (TNS -166.2 ns) and 22.2 ps of hold remain on the pixel inputs (pix_data to u_input.ring_pixels). Nine of the ten worst paths are the label table's combine stage, from u_label.u_table.stage_after[0][0] to result_data[0]. On them the register's output drives 51 loads through two buffers with 142 and 150 ps slews, an AO21x1 drives 15.9 fF with a 250 ps slew, and the clock tree's upper wires add 32 and 53 ps, so the same path that needed 1,090 ps on placement parasitics (cts-2) needs 1,379 ps from clock to data here. The global-route stage repairs slew and hold but not setup (setup repair there stopped with an assertion in the resizer's journal in an earlier run), so timing was far from met when detailed routing started. The run went on because a routed, filled GDS was needed for the first whole sign-off run.
+
+Detailed route, fill and GDS (2026-12-24-route-4, -route-5)
+-----------------------------------------------------------
+
+``make gds ROUTE_ITERATIONS=1`` finished its first pass after 79 minutes and then began a second. The router runs passes 0 to its end pass (``-droute_end_iter``), so a count of 1 gave two passes. Its second pass reached 10% in 15 minutes and would have ended after about two and a half hours, so it was stopped (route-4). The route stage now passes one less than ROUTE_ITERATIONS, and the default is one pass. The rerun (route-5) repeated the first pass exactly, as runs at a fixed thread count do:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 83151.
+    [INFO DRT-0267] cpu time = 10:25:49, elapsed time = 01:19:45, memory = 5124.44 (MB), peak = 44783.97 (MB)
+
+The marker report holds 49,319 markers (runs/excerpts/route-5_markers.txt). Two thirds are on M2 and M3, mostly end-of-line keep-out and spacing, shorts and metal spacing, and they lie in the western half of the core. In 20 um tiles the count reaches 1,000 to 2,200 a tile between x = 40 and 140 um, where the labeler's and the close lanes' registers lie (the engines and the count map are east of x = 140 um), against 200 to 400 a tile in the east. The density of the labeler's logic, not global overflow, is what the router could not resolve in one pass.
+
+The finish stage first stopped with DPL-0050 (no fillers for the SLVT implant beside the repair's SLVT cells). With the SLVT fillers added (074ecf5) it placed 168,275 fillers and decaps, extracted 146,777 nets and wrote the database, DEF and netlists in 208 s, and the GDS was streamed in 22 s (203 cells, no errors). Its own report, on parasitics extracted from a routing that still holds shorts and opens, gives +157.5 ps of setup slack and -42.5 ps of hold at SS. The sign-off run's timing, below, is the figure that counts. runs/route.png shows the routed block with M1 to M4.
