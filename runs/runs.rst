@@ -440,3 +440,69 @@ Detailed route, fill and GDS (2026-12-24-route-4, -route-5)
 The marker report holds 49,319 markers (runs/excerpts/route-5_markers.txt). Two thirds are on M2 and M3, mostly end-of-line keep-out and spacing, shorts and metal spacing, and they lie in the western half of the core. In 20 um tiles the count reaches 1,000 to 2,200 a tile between x = 40 and 140 um, where the labeler's and the close lanes' registers lie (the engines and the count map are east of x = 140 um), against 200 to 400 a tile in the east. The density of the labeler's logic, not global overflow, is what the router could not resolve in one pass.
 
 The finish stage first stopped with DPL-0050 (no fillers for the SLVT implant beside the repair's SLVT cells). With the SLVT fillers added (074ecf5) it placed 168,275 fillers and decaps, extracted 146,777 nets and wrote the database, DEF and netlists in 208 s, and the GDS was streamed in 22 s (203 cells, no errors). Its own report, on parasitics extracted from a routing that still holds shorts and opens, gives +157.5 ps of setup slack and -42.5 ps of hold at SS. The sign-off run's timing, below, is the figure that counts. runs/route.png shows the routed block with M1 to M4.
+
+First whole sign-off run (2026-12-24-signoff-1)
+-----------------------------------------------
+
+``signoff run signoff/madtom_dpa.toml -j 8 --record`` on the routed, filled GDS of route-5 (commit 074ecf5, both modes, SS, TT and FF) gave SIGNOFF FAIL after 3,612 s: 18 checks passed and rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks and electrical failed, while frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote its 18 figures). Its figures are in runs/signoff.csv and the worst setup and hold path of each mode at SS and FF in runs/excerpts/signoff-1_worst_paths.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - lock, design, bench, coverage, mutants, size, equiv, gatesim, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions, goals
+     - pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, power 72.9 mW)
+     -
+   * - structure, crossings
+     - fail: 10 unread inputs and 445 crossings not listed
+     - The configuration had no [[allow]] entry for the unread CSR inputs and no [[crossing]] entry. With both added (9da7f4e), ``signoff run --only structure,crossings`` on the same build passed 7 of 7 and 8 of 8 items (2026-12-24-cdc-1).
+   * - slack
+     - setup -201.8 ps at SS in func (2,673 endpoints, TNS -139.7 ns); hold -17.9, -35.4 and -60.7 ps at SS, TT and FF in func, -177.3 ps at SS in shift, csr_rdata output hold -60.2 ps in shift
+     - Setup was repaired only after the tree, on placement parasitics. The shift hold misses are on the handshake requests into their synchronizers, which are one clock in shift.
+   * - electrical
+     - 761 pins over 0.32 ns of slew at SS
+     - The ENA and SE pins of the label graph's clock gates, with no repair after routing.
+   * - clocks
+     - port-register skew 96.3 ps at SS (limit 62.5), clock slew 315 ps at TT on 363 pins (limit 60)
+     - The same clock tree as the own checks below.
+   * - ir
+     - 4.59% on VDD, 3.70% on VSS (limit 2%)
+     - The worst points are the SRAM corners far from the M9 pins.
+   * - routing, drc, lvs
+     - 41 of 45 routing items fail with 59,399 rule violations (21,945 M2 end-of-line keep-out, 5,744 M2 shorts); 19 of 22 DRC rule groups fail in the 90 sampled windows; 3,010 shorts
+     - One router pass leaves the labeler's area unresolved (route-5).
+   * - rtl
+     - 11,137 of 20,246 registers' next states differ
+     - 1,354 flip-flops lost their names in synthesis, so the proof cannot pair them (equiv against the synthesized netlist passes).
+
+The own checks ran on build/flow/final.odb with parasitics extracted from the routing:
+
+::
+
+    FAIL SS/core_clk/insertion: 550.4 ps at u_label.u_queue.tail[0]$_SDFF_PP1_/CLK, at most 350 (mean 447.2 ps over 21171 registers)
+    FAIL SS/core_clk/skew: 193.3 ps ... at most 80
+    FAIL TT/core_clk/insertion: 436.6 ps ...
+    FAIL FF/core_clk/insertion: 372.3 ps ...
+    FAIL SS/schedule/cmap: built -64.6 ps at u_cmap.u_cmap_mem.u_macro/rclk, listed -30 ps, within 20
+    FAIL SS/schedule/ring: built 50.2 ps at u_ring.u_ring_bank3.u_macro/clk, listed -20 ps, within 20
+    clock: 8 passed, 13 failed
+    PASS hold_buffers: 10285 cells named hold*, 749.8 of 21367.2 um2 (3.51%), under 8%
+    PASS slvt: 567 of 146133 cells in SLVT (0.39%), at most 35%
+    floorplan: 51 passed, 0 failed
+
+The insertion delay and skew read 70 to 80 ps worse than on placement parasitics (cts-3), and every schedule value is missed at SS (cmap holds at FF), because the clock nets were routed in the same unfinished pass as the rest and no repair followed.
+
+``make scan_shift`` first failed on the routed netlist, because its cell models came from the LVT and RVT Liberty files only and the netlist now holds SLVT cells from the repair. With the SLVT Liberty read as well, the shift simulation passed on build/flow/final.odb in 387 s:
+
+::
+
+    chain 0: PASS, 1339 flip-flops, first data out after 1339 clocks, 65 bits matched, 1339 flip-flops in their listed place
+    ...
+    chain 15: PASS, 1339 flip-flops, first data out after 1339 clocks, 65 bits matched, 1339 flip-flops in their listed place
+    scan shift: PASS, 16 chains, 1403 clocks
+
+The four-state check passed on the RTL (control outputs known in 1,397 core and 171 reg cycles).
+
+The next work, in order: synthesis that keeps flip-flop names (for the rtl check), setup repair at global route with margin, a lower cell density over the labeler so that detailed routing converges, the clock tree (insertion, skew and schedule from the current placement), and IR drop at the SRAMs. CI ran beside the sign-off run for part of its hour.

@@ -59,7 +59,7 @@ sed 's/.*/module & (); endmodule/' "$work/physical.txt" > "$work/physical.v"
 
 liberty=$(tclsh <<'EOF'
 source flow/config.tcl
-puts [join $liberty " "]
+puts [join [concat $liberty $repair_liberty] " "]
 EOF
 ) || fail "flow/config.tcl gives no liberty list"
 reads=""

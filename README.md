@@ -4,7 +4,7 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The design is not signed off. The first whole `signoff run` in both modes (2026-12-24-signoff-1) was made on the routed, filled GDS of 074ecf5, built from the frozen RTL by `make gds`, and its verdict is SIGNOFF FAIL. The detailed route stops after one pass of 80 minutes with 83,151 violations (2026-12-24-route-5), so DRC, LVS and the routing check fail on the router's unresolved shorts and spacings. Setup misses by 201.8 ps at SS, hold misses in both modes, and slew, clock skew and slew at the registers, and IR drop fail too. The check of the final netlist against the RTL fails because synthesis loses the names of 1,354 flip-flops, while the check against the synthesized netlist passes and the bench passes on both netlists. The structure and crossings checks failed only because the configuration listed no unread inputs and no crossings; with those entries they pass on the same netlist (`signoff run --only structure,crossings` on the same build, 2026-12-24-cdc-1). Every miss stands in signoff/pending with its figure. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the sign-off run.
+The design is not signed off. The first whole `signoff run` in both modes (2026-12-24-signoff-1) was made on the routed, filled GDS of 074ecf5, built from the frozen RTL by `make gds`, and its verdict is SIGNOFF FAIL. The detailed route stops after one pass of 80 minutes with 83,151 violations (2026-12-24-route-5), so DRC, LVS and the routing check fail on the router's unresolved shorts and spacings. Setup misses by 201.8 ps at SS, hold misses in both modes, and slew, clock skew and slew at the registers, and IR drop fail too. The check of the final netlist against the RTL fails because synthesis loses the names of 1,354 flip-flops, while the check against the synthesized netlist passes and the bench passes on both netlists. The structure and crossings checks failed only because the configuration listed no unread inputs and no crossings; with those entries they pass on the same netlist (`signoff run --only structure,crossings` on the same build, 2026-12-24-cdc-1). The run's failures were not yet on the pending list, which is why the verdict is FAIL and not OPEN. Every miss now stands in signoff/pending with its figure. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the sign-off run.
 
 The RTL is frozen at b19364c, and every layout figure below comes from it. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
@@ -17,8 +17,8 @@ The RTL is frozen at b19364c, and every layout figure below comes from it. Every
 | Hold, func and shift, SS to FF | met | -17.9 ps (SS), -35.4 ps (TT), -60.7 ps (FF) in func; -177.3 ps at SS in shift on the handshake synchronizers | 2026-12-24-signoff-1 |
 | Slew, port-register skew, clock slew | sign-off limits | 761 pins over 0.32 ns at SS; port skew 96.3 ps at SS against 62.5; clock slew 315 ps at TT against 60 | 2026-12-24-signoff-1 |
 | Static IR drop | 2% | 4.59% on VDD, 3.70% on VSS | 2026-12-24-signoff-1 |
-| Detailed routing, DRC, LVS | clean | 83,151 violations after one pass; 19 of 22 DRC rule groups fail; 3,010 shorts | 2026-12-24-route-5, -signoff-1 |
-| Power | sign-off's workload | passes (5 of 5 items) | 2026-12-24-signoff-1 |
+| Detailed routing, DRC, LVS | clean | 83,151 violations after one pass; routing check 41 of 45 items fail (59,399 violations); 19 of 22 DRC rule groups fail; 3,010 shorts | 2026-12-24-route-5, -signoff-1 |
+| Power | sign-off's workload | 72.9 mW, passes (5 of 5 items) | 2026-12-24-signoff-1 |
 | Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-24-signoff-1 |
 | Final netlist against the RTL | pass | fails on register matching (1,354 unnamed flip-flops) | 2026-12-24-signoff-1 |
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items) | CI on a clean clone of 074ecf5 |
@@ -32,11 +32,11 @@ The RTL is frozen at b19364c, and every layout figure below comes from it. Every
 | Placed instances | about 50,000 (estimate) | 137,782 after placement, 150,778 after the tree and global route | 2026-12-24-place-10, -grt-7 |
 | Starting utilization and outline | 54%, 2:1, long axis west to east | 53.79%, core 286.42 x 144.72 um, floorplan check 51 of 51 | 2026-12-24-place-10 |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,338 to 1,339 flip-flops, reg_clk registers behind one lockup latch | 2026-12-24-place-10 (floorplan check) |
-| core_clk insertion delay | at most 350 ps | 479.5 ps at SS, 366.0 ps at TT, 302.5 ps at FF (placement parasitics) | 2026-12-24-cts-3 |
-| Skew outside the schedule | at most 80 ps | 113.1 ps at SS, 93.1 ps at TT, 81.4 ps at FF | 2026-12-24-cts-3 |
-| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; lbuf, ring and the table at FF built 28 to 42 ps off | 2026-12-24-cts-3 |
-| Hold buffers | under 8% of standard-cell area | 3.24% (9,472 buffers) | 2026-12-24-cts-3 |
-| SLVT share of cells | at most 35% | 0.39% | 2026-12-24-cts-3 |
+| core_clk insertion delay | at most 350 ps | 550.4 ps at SS, 436.6 ps at TT, 372.3 ps at FF on the routed database; 479.5, 366.0 and 302.5 ps on placement parasitics | make check_clock after 2026-12-24-route-5; 2026-12-24-cts-3 |
+| Skew outside the schedule | at most 80 ps | 193.3 ps at SS, 168.4 ps at TT, 153.7 ps at FF on the routed database; 113.1 ps at SS on placement parasitics | make check_clock after 2026-12-24-route-5; 2026-12-24-cts-3 |
+| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; on the routed database all four miss at SS (table +23.7, lbuf +16.1, cmap -64.6, ring +50.2 ps) | make check_clock after 2026-12-24-route-5 |
+| Hold buffers | under 8% of standard-cell area | 3.51% (10,285 buffers) | make check_cells after 2026-12-24-route-5 |
+| SLVT share of cells | at most 35% | 0.39% (567 of 146,133 cells) | make check_cells after 2026-12-24-route-5 |
 | Global-route overflow | none | 0 | 2026-12-24-grt-7 |
 
 ## Using it
