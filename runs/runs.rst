@@ -444,7 +444,7 @@ The finish stage first stopped with DPL-0050 (no fillers for the SLVT implant be
 First whole sign-off run (2026-12-24-signoff-1)
 -----------------------------------------------
 
-``signoff run signoff/madtom_dpa.toml -j 8 --record`` on the routed, filled GDS of route-5 (commit 074ecf5, both modes, SS, TT and FF) gave SIGNOFF FAIL after 3,612 s: 18 checks passed and rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks and electrical failed, while frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote its 18 figures). Its figures are in runs/signoff.csv and the worst setup and hold path of each mode at SS and FF in runs/excerpts/signoff-1_worst_paths.txt.
+``signoff run signoff/madtom_dpa.toml -j 8 --record`` on the routed, filled GDS of route-5 (commit 074ecf5, both modes, SS, TT and FF) gave SIGNOFF FAIL after 3,612 s: 18 checks passed and rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks and electrical failed, while frozen, antenna, rebuilt, levels, faults and record had nothing to judge (record wrote its 18 figures). Its figures are in runs/signoff.csv, its check lines and failing items in runs/excerpts/signoff-1_verdict.txt, and the worst setup and hold path of each mode at SS and FF in runs/excerpts/signoff-1_worst_paths.txt.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +503,6 @@ The insertion delay and skew read 70 to 80 ps worse than on placement parasitics
     chain 15: PASS, 1339 flip-flops, first data out after 1339 clocks, 65 bits matched, 1339 flip-flops in their listed place
     scan shift: PASS, 16 chains, 1403 clocks
 
-The four-state check passed on the RTL (control outputs known in 1,397 core and 171 reg cycles).
+The four-state check passed on the RTL (control outputs known in 1,397 core and 171 reg cycles). On the routed netlist it first could not be built, because Icarus rejects the edge-sensitive ifnone paths in the kit's sequential models and the netlist holds SLVT and fill cells. With specify blocks dropped, SLVT copies of the models and empty fill modules, it builds, but the simulation stops on its watchdog after 44 s. The cause was not studied and the item stays listed (four_state).
 
 The next work, in order: synthesis that keeps flip-flop names (for the rtl check), setup repair at global route with margin, a lower cell density over the labeler so that detailed routing converges, the clock tree (insertion, skew and schedule from the current placement), and IR drop at the SRAMs. CI ran beside the sign-off run for part of its hour.

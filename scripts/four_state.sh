@@ -24,16 +24,22 @@ else
     exit 1
   fi
 
-  # The kit's models are RVT only, so LVT copies are made by renaming the cells.
+  # The kit's models are RVT only, so LVT and SLVT copies are made by renaming the cells.
   kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
   cells=$(ls "$kit"/asap7sc7p5t_*.v 2> /dev/null)
   if [ -z "$cells" ]; then
     echo "four_state $target: FAIL, no cell models in $kit"
     exit 1
   fi
-  cat $cells > "$build/cells_rvt.v"
+  # Specify blocks are dropped, since Icarus rejects the edge-sensitive ifnone
+  # paths of the kit's sequential models and the check needs no delays.
+  cat $cells | sed -e '/^\s*specify/,/^\s*endspecify/d' > "$build/cells_rvt.v"
   sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$build/cells_rvt.v" > "$build/cells_lvt.v"
-  sources="$target $build/cells_rvt.v $build/cells_lvt.v"
+  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$build/cells_rvt.v" > "$build/cells_slvt.v"
+  # Physical cells (fill, decaps, taps) have no signal pins and get empty modules.
+  grep -E '^ [A-Za-z_][A-Za-z0-9_]* .*\(\);$' "$target" | awk '{ print $1 }' | sort -u \
+    | sed 's/.*/module & (); endmodule/' > "$build/physical.v"
+  sources="$target $build/cells_rvt.v $build/cells_lvt.v $build/cells_slvt.v $build/physical.v"
 fi
 
 # build
