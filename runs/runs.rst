@@ -506,3 +506,8 @@ The insertion delay and skew read 70 to 80 ps worse than on placement parasitics
 The four-state check passed on the RTL (control outputs known in 1,397 core and 171 reg cycles). On the routed netlist it first could not be built, because Icarus rejects the edge-sensitive ifnone paths in the kit's sequential models and the netlist holds SLVT and fill cells. With specify blocks dropped, SLVT copies of the models and empty fill modules, it builds, but the simulation stops on its watchdog after 44 s. The cause was not studied and the item stays listed (four_state).
 
 The next work, in order: synthesis that keeps flip-flop names (for the rtl check), setup repair at global route with margin, a lower cell density over the labeler so that detailed routing converges, the clock tree (insertion, skew and schedule from the current placement), and IR drop at the SRAMs. CI ran beside the sign-off run for part of its hour.
+
+CI from clean clones of 074ecf5 and 9da7f4e
+-------------------------------------------
+
+.ci/run with an empty HOME passed every step on a clean clone of 074ecf5 in 1,590 s and on one of 9da7f4e in 1,464 s, both while the sign-off run or the own checks shared the machine. The function checks gave bench 17 of 17, coverage 99.32% of lines and 98.84% of branches, and mutants 96.7% and 80.0% with five survivors (dpa_label.sv:360, dpa_cdc_status.sv:35, dpa_engine_place.sv:74 and :59, dpa_engine_fetch.sv:111), each listed with its reason in signoff/pending. Both runs are over the 20 minutes that CI aims at (ci_time).

@@ -24,7 +24,7 @@ The RTL is frozen at b19364c, and every layout figure below comes from it. Every
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items) | CI on a clean clone of 074ecf5 |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.84% of branches | CI on a clean clone of 074ecf5 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 80.0% on the frozen RTL (5 survivors listed) | CI on a clean clone of 074ecf5 |
-| CI | about 20 minutes | 1,590 s, every step passes (the machine also ran the sign-off run) | clean clone of 074ecf5, empty HOME |
+| CI | about 20 minutes | 1,464 s and 1,590 s, every step passes (the machine also ran the sign-off run) | clean clones of 9da7f4e and 074ecf5, empty HOME |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,403 clocks | make scan_shift on the routed database of 2026-12-24-route-5 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL of b19364c; fails on the netlist of 7789bfe (gate-level pessimism) and on the routed netlist (watchdog, not studied), both listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
