@@ -55,7 +55,7 @@ place: pdn
 	  $(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,flow/config.tcl flow/cts.tcl constraints/func.sdc $(BUILD)/place.stamp,$(BUILD)/cts.odb,$(OPENROAD_BIN) -version,\
+	$(call stage,cts,flow/config.tcl flow/cts.tcl flow/clock_tree.tcl constraints/func.sdc $(BUILD)/place.stamp,$(BUILD)/cts.odb,$(OPENROAD_BIN) -version,\
 	  $(OPENROAD_LATE) flow/cts.tcl)
 
 grt: cts

@@ -48,17 +48,39 @@ foreach {group offset pins reason} $clock_schedule {
   }
 }
 
-# clock tree
-# The builder's spacing rule on the root nets is left off. With the routing
-# adjustments that match the detailed router, global route retried each such
-# net without its rule, one at a time, for over 50 minutes.
-repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load -apply_ndr none
-report_cts -out_file $reports/cts_tree.rpt
+# clock trees
+source flow/clock_tree.tcl
+set tree_index 0
+set core_root [[[$block findInst u_clock.u_core_mux.u_select] findITerm Y] getNet]
+set reg_root [[[$block findInst u_clock.u_reg_mux.u_select] findITerm Y] getNet]
+set core_levels {
+  {24 40 BUFx12f_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {16 90 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {8 160 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {g16 0 BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {g4 0 BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+set reg_levels {
+  {24 40 BUFx12f_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {16 90 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+set core_drivers [build_clock_tree $core_root $core_levels BUFx8_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L ctree]
+build_clock_tree $reg_root $reg_levels BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L rtree
+global_connect
 detailed_placement
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# branch balance, middle level first, then the leaves
+set clock_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gate_ladder {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+foreach level {2 0} {
+  lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder] target moved count
+  puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # tap points
@@ -264,12 +286,55 @@ while {1} {
   }
 }
 
+# tap buffer size
+# A level of the tree is 35 to 40 ps at SS, so each tap buffer then takes the size
+# that brings its macro nearest the listed offset at both corners.
+set tap_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+dict for {key tap} $taps {
+  set offset [lindex $key 2]
+  set buffer [[dict get $tap input] getInst]
+  set best [[$buffer getMaster] getName]
+  set error [miss [lindex [dict get $tap iterms] 0] $offset]
+  foreach cell $tap_ladder {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set trial [miss [lindex [dict get $tap iterms] 0] $offset]
+    if {$trial < $error} {
+      set best $cell
+      set error $trial
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+}
+detailed_placement
+measure
+
 dict for {key tap} $taps {
   lassign $key name group offset
   lassign [offsets [lindex [dict get $tap iterms] 0]] slow fast
-  puts [format "schedule %s: %s tapped %d levels above %s, built %.1f ps at SS and %.1f ps at FF against %.0f" \
-    $group $name [dict get $tap level] [[lindex [dict get $tap chain] 0] getName] $slow $fast $offset]
+  puts [format "schedule %s: %s tapped %d levels above %s by %s, built %.1f ps at SS and %.1f ps at FF against %.0f" \
+    $group $name [dict get $tap level] [[lindex [dict get $tap chain] 0] getName] \
+    [[[[dict get $tap input] getInst] getMaster] getName] $slow $fast $offset]
 }
+
+# reg_clk delay
+# In shift mode scan_clk drives both trees, and the register-port handshake and
+# csr_rdata are timed across them, so the reg_clk tree is delayed to the mean
+# arrival of core_clk. In func mode reg_clk is asynchronous to core_clk.
+set pad_cell BUFx4f_ASAP7_75t_L
+set pad_index 0
+lassign [tree_point [[$block findInst u_clock.u_reg_mux.u_select] findITerm Y]] pad_x pad_y
+while {1} {
+  measure
+  set reg_lag [expr {[dict get $means max] - [register_mean reg_clk max]}]
+  set reg_top [lindex [tree_loads $reg_root] 0]
+  set top_pin [get_pins [[$reg_top getInst] getName]/[[$reg_top getMTerm] getName]]
+  if {$reg_lag < 10 || $pad_index >= 16} break
+  insert_buffer -buffer_cell $pad_cell -load_pins $top_pin -location [list [expr {$pad_x / $dbu}] [expr {$pad_y / $dbu}]] \
+    -buffer_name rtree_pad_$pad_index -net_name rtree_pad_net_$pad_index
+  incr pad_index
+}
+puts [format "reg_clk delay: %d buffers, mean %.1f ps after core_clk at SS" $pad_index $reg_lag]
 detailed_placement
 
 # schedule as built

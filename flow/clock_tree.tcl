@@ -1,0 +1,253 @@
+# The clock trees are built here rather than by clock_tree_synthesis. The
+# builder put up to seven levels of buffers and four delay buffers on the
+# ungated registers to balance them against its gated branches (599 ps of
+# insertion and 206 ps of skew at SS, run route-6). Here every register sits
+# the same number of cells below the root: a clock gate takes the place of one
+# tree buffer, at the level that its own fanout needs. Sinks are grouped by
+# cutting their set in two along the longer side of its box until a group fits
+# one driver, and each driver is placed at the centre of its group.
+
+proc tree_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc tree_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [tree_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc tree_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $width $height]
+}
+
+# A group is cut while it has more points than the limit or its box's half
+# perimeter is over the span, both in database units.
+proc tree_groups {points limit span} {
+  lassign [tree_span $points] width height
+  if {[llength $points] <= $limit && ($width + $height <= $span || [llength $points] == 1)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [tree_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [tree_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc tree_place {inst location} {
+  lassign $location x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Each group of the given input pins gets a driver of its own on a new net.
+# Returns the drivers' input pins, not yet connected.
+proc tree_drive {iterms limit span master prefix} {
+  global tree_index
+  set block [ord::get_db_block]
+  set points [lmap iterm $iterms {concat [tree_point $iterm] [list $iterm]}]
+  set inputs {}
+  foreach group [tree_groups $points $limit $span] {
+    set loads [lmap point $group {lindex $point 2}]
+    set inst [odb::dbInst_create $block $master ${prefix}_$tree_index]
+    set net [odb::dbNet_create $block ${prefix}_net_$tree_index]
+    incr tree_index
+    $net setSigType CLOCK
+    tree_place $inst [tree_centre $loads]
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    [$inst findITerm Y] connect $net
+    lappend inputs [$inst findITerm A]
+  }
+  return $inputs
+}
+
+proc tree_insts {inputs} {
+  return [lmap input $inputs {$input getInst}]
+}
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc tree_fits {iterms limit span} {
+  if {[llength $iterms] > $limit} {
+    return 0
+  }
+  lassign [tree_span [lmap iterm $iterms {tree_point $iterm}]] width height
+  return [expr {$width + $height <= $span}]
+}
+
+# Builds the tree of one root net. Each entry of levels gives, from the leaves
+# up, the most loads of a driver, the largest half perimeter of its loads' box
+# in microns, its buffer and the clock-gate cell used at that level. A clock
+# gate whose registers fit one leaf driver becomes a leaf; a larger one drives
+# leaf buffers of its own and sits a level higher, and so on. The ungated
+# registers' leaves take a cell of their own, sized to match a gate's delay.
+# A limit written gN asks instead for N drivers at that level, cut by count
+# alone, and no clock gate climbs to such a level.
+# The top driver sits at the centre of its loads and the root buffer beside the
+# root net's driver. Returns the drivers of each level, clock gates included.
+proc build_clock_tree {root_net levels ungated_cell top_cell root_cell prefix} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set depth [llength $levels]
+  for {set level 0} {$level <= $depth} {incr level} {
+    set elements($level) {}
+  }
+  set gates {}
+  set drivers {}
+
+  foreach load [tree_loads $root_net] {
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      error "clock tree: macro pin [$inst getName]/[[$load getMTerm] getName] is still on [$root_net getName]"
+    }
+    if {![string match ICG* [$master getName]]} {
+      lappend elements(0) $load
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set inputs [tree_loads $gated_net]
+    set level 0
+    while {$level < $depth - 1} {
+      lassign [lindex $levels $level] limit span cell
+      set span [expr {round($span * $dbu)}]
+      if {![string is integer $limit] || [llength $inputs] <= $limit && ($level > 1 || [tree_fits $inputs $limit $span])} break
+      set inputs [tree_drive $inputs $limit $span [$db findMaster $cell] ${prefix}_gate_l$level]
+      foreach input $inputs {
+        $input connect $gated_net
+      }
+      dict lappend drivers $level {*}[tree_insts $inputs]
+      incr level
+    }
+    $inst swapMaster [$db findMaster [lindex $levels $level 3]]
+    tree_place $inst [tree_centre $inputs]
+    lappend elements([expr {$level + 1}]) $load
+    dict incr gates $level
+    dict lappend drivers $level $inst
+  }
+
+  for {set level 0} {$level < $depth} {incr level} {
+    lassign [lindex $levels $level] limit span cell
+    if {$level == 0} {
+      set cell $ungated_cell
+    }
+    set span [expr {round($span * $dbu)}]
+    if {[string match g* $limit]} {
+      set limit [expr {int(ceil([llength $elements($level)] / double([string range $limit 1 end])))}]
+      set span [expr {1 << 30}]
+    }
+    set inputs [tree_drive $elements($level) $limit $span [$db findMaster $cell] ${prefix}_l$level]
+    lappend elements([expr {$level + 1}]) {*}$inputs
+    dict lappend drivers $level {*}[tree_insts $inputs]
+    puts [format "clock tree %s: level %d drives %d loads with %d gates among them, level %d has %d drivers" \
+      [$root_net getName] $level [llength $elements($level)] [expr {[dict exists $gates [expr {$level - 1}]] ? [dict get $gates [expr {$level - 1}]] : 0}] \
+      $level [expr {[llength $elements([expr {$level + 1}])] - ([dict exists $gates $level] ? [dict get $gates $level] : 0)}]]
+  }
+
+  set top [tree_drive $elements($depth) [llength $elements($depth)] [expr {1 << 30}] [$db findMaster $top_cell] ${prefix}_top]
+  if {$root_cell ne ""} {
+    set top [tree_drive $top 1 [expr {1 << 30}] [$db findMaster $root_cell] ${prefix}_root]
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        tree_place [[lindex $top 0] getInst] [tree_point $iterm]
+      }
+    }
+  }
+  [lindex $top 0] connect $root_net
+  return $drivers
+}
+
+# registers' clock pins under a driver of the tree
+proc tree_sinks {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set sinks {}
+  foreach load [tree_loads [[$inst findITerm $output] getNet]] {
+    set child [$load getInst]
+    set name [[$child getMaster] getName]
+    if {[[$child getMaster] isBlock]} continue
+    if {[string match ICG* $name] || [string match BUF* $name]} {
+      lappend sinks {*}[tree_sinks $child]
+    } else {
+      lappend sinks [get_pins [$child getName]/[[$load getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc tree_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Each driver of the list takes the cell of its ladder that brings the mean
+# arrival of its registers nearest the median over the list. Light loads and
+# short wires otherwise make a branch early by tens of picoseconds.
+proc balance_clock_tree {drivers buffer_cells gate_cells} {
+  set db [ord::get_db]
+  set entries {}
+  set means {}
+  foreach inst $drivers {
+    set sinks [tree_sinks $inst]
+    if {![llength $sinks]} continue
+    set mean [tree_mean $sinks]
+    lappend entries [list $inst $sinks]
+    lappend means $mean
+  }
+  set sorted [lsort -real $means]
+  set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set moved 0
+  foreach entry $entries {
+    lassign $entry inst sinks
+    set ladder [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_cells : $buffer_cells}]
+    set best [[$inst getMaster] getName]
+    set error [expr {abs([tree_mean $sinks] - $target)}]
+    set original $best
+    foreach cell $ladder {
+      if {$cell eq $original} continue
+      $inst swapMaster [$db findMaster $cell]
+      set trial [expr {abs([tree_mean $sinks] - $target)}]
+      if {$trial < $error} {
+        set error $trial
+        set best $cell
+      }
+    }
+    $inst swapMaster [$db findMaster $best]
+    if {$best ne $original} {
+      incr moved
+    }
+  }
+  return [list $target $moved [llength $entries]]
+}
