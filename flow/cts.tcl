@@ -49,23 +49,26 @@ foreach {group offset pins reason} $clock_schedule {
 }
 
 # clock trees
+# The tree cells are SLVT. With LVT cells the same trees reached 401 ps of
+# insertion at SS and 89 ps of skew on placement parasitics, and 345 and 73 ps
+# with SLVT (run cts-trial-8), for about 2,600 cells.
 source flow/clock_tree.tcl
 set tree_index 0
 set core_root [[[$block findInst u_clock.u_core_mux.u_select] findITerm Y] getNet]
 set reg_root [[[$block findInst u_clock.u_reg_mux.u_select] findITerm Y] getNet]
 set core_levels {
-  {24 40 BUFx12f_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  {16 90 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-  {8 160 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-  {g16 0 BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-  {g4 0 BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {24 40 BUFx12f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  {16 90 BUFx16f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {8 160 BUFx16f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {g16 0 BUFx24_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {g4 0 BUFx24_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 }
 set reg_levels {
-  {24 40 BUFx12f_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  {16 90 BUFx16f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  {24 40 BUFx12f_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+  {16 90 BUFx16f_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 }
-set core_drivers [build_clock_tree $core_root $core_levels BUFx8_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L ctree]
-build_clock_tree $reg_root $reg_levels BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L rtree
+set core_drivers [build_clock_tree $core_root $core_levels BUFx8_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL ctree]
+build_clock_tree $reg_root $reg_levels BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL rtree
 global_connect
 detailed_placement
 
@@ -73,9 +76,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # branch balance, middle level first, then the leaves
-set clock_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set gate_ladder {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set clock_ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 foreach level {2 0} {
   lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder] target moved count
   puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
