@@ -14,7 +14,7 @@ design = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(s
 RTL = $(call design,files)
 RTL_INCLUDES = $(call design,inc)
 
-.PHONY: all synth floorplan pdn place cts grt repair route finish gds views tables check_floorplan check_clock check_cells scan_shift clean
+.PHONY: all synth floorplan pdn place cts grt repair route eco finish gds views tables check_floorplan check_clock check_cells scan_shift clean
 all: gds
 
 # Stages are skipped by content, never by date, because build/ comes back from
@@ -78,8 +78,19 @@ route: repair
 	$(call stage,route,flow/config.tcl flow/route.tcl scripts/route.sh $(BUILD)/repair.stamp,$(BUILD)/route.odb,$(OPENROAD_BIN) -version; echo $(ROUTE_ITERATIONS),\
 	  ROUTE_LOG=$(BUILD)/logs/route.log ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) bash scripts/route.sh env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD_LATE) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,flow/config.tcl flow/finish.tcl constraints/func.sdc $(BUILD)/route.stamp,$(BUILD)/final.odb,$(OPENROAD_BIN) -version,\
+# The ECO runs on six threads, because the machine is shared. Its router still
+# peaked at 25.9 GB in run eco-2, above the full route of route-6 on eight
+# threads (21.4 GB). ECO_ROUTE_ITERATIONS caps its passes as ROUTE_ITERATIONS
+# does, high enough to clear what the route stage leaves, and the router stops
+# sooner when no violation is left.
+ECO_THREADS ?= 6
+ECO_ROUTE_ITERATIONS ?= 20
+eco: route
+	$(call stage,eco,flow/config.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/eco.sh $(BUILD)/route.stamp,$(BUILD)/eco.odb,$(OPENROAD_BIN) -version; echo $(ECO_THREADS) $(ECO_ROUTE_ITERATIONS),\
+	  ECO_LOG=$(BUILD)/logs/eco.log ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) bash scripts/eco.sh env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD_BIN) -no_init -exit -threads $(ECO_THREADS))
+
+finish: eco
+	$(call stage,finish,flow/config.tcl flow/finish.tcl constraints/func.sdc $(BUILD)/eco.stamp,$(BUILD)/final.odb,$(OPENROAD_BIN) -version,\
 	  $(OPENROAD_LATE) flow/finish.tcl)
 
 gds: finish

@@ -1,6 +1,6 @@
 source flow/config.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform/liberty_suppressions.tcl
 foreach lib [concat $liberty $repair_liberty $macro_liberty] {
   read_liberty $lib

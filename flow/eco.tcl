@@ -1,0 +1,232 @@
+source flow/config.tcl
+
+read_db $build/route.odb
+source $platform/liberty_suppressions.tcl
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib [corner_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_dont_use $dont_use
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# parasitics
+# The placement estimate, at the 1.3 times platform RC of placement, serves
+# only the nets that the resizer changes. Every other net keeps the extracted
+# parasitics, which are read over it. Global routing can't be the source here,
+# because the stored guides no longer reach every pin and repair_design
+# stopped on them with RSZ-0074.
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/route.spef
+}
+
+proc report_state {stage} {
+  global reports
+  set scenes [sta::scenes]
+  foreach name $scenes {
+    report_checks -scenes $name -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_${stage}_setup_$name.rpt
+    report_checks -scenes $name -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_${stage}_hold_$name.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${stage}_electrical.rpt
+  set stream [open $reports/eco_summary.txt a]
+  foreach name $scenes {
+    set scene [sta::find_scene $name]
+    puts $stream [format "%s %s worst setup slack %.1f ps, hold slack %.1f ps" $stage $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  puts $stream [format "%s tns %.1f ps" $stage [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts $stream [format "%s slew violators %d, capacitance violators %d" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $stream [format "%s instances %d, design area %.1f um2" $stage \
+    [llength [get_cells *]] [expr {[rsz::design_area] * 1e12}]]
+  close $stream
+}
+
+file delete $reports/eco_summary.txt
+report_state before
+
+# placement and connections before repair
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc inst_place {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  dict set old_places [$inst getName] [inst_place $inst]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# slew and capacitance
+# Scan is released for this step only, so that the shift clock's nets are
+# repaired as well.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# setup at SS
+# Sizing is tried ahead of new buffers, since a resized cell stays where it is
+# and keeps most of its routing. A changed net loses its extracted parasitics
+# for a placement estimate, which misses the detours of the labeler's
+# congested routes, so setup is repaired to a margin of 30 ps.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 100 \
+  -sequence sizeup,vt_swap,swap,buffer,clone,split -verbose
+
+# hold at FF and SS
+# The hold buffers of the earlier stages count against the same share of the
+# cell area, so the count left is worked out from the database.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set cell_area 0.0
+set hold_area 0.0
+set hold_master [[ord::get_db] findMaster $buffer_cell]
+set hold_size [expr {[$hold_master getWidth] * [$hold_master getHeight] / $dbu / $dbu}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
+  set size [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $size}]
+  if {[string match $hold_buffer_prefix* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $size}]
+    set hold_size [expr {max($hold_size, $size)}]
+  }
+}
+set hold_room [expr {($hold_buffer_share * $cell_area - $hold_area) / (1.0 - $hold_buffer_share)}]
+set hold_count [expr {max(0, int(floor($hold_room / $hold_size)) - 1)}]
+puts [format "eco: hold buffers %.1f of %.1f um2, room for %d more" $hold_area $cell_area $hold_count]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {100.0 * $hold_count / [llength [$block getInsts]]}] -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+
+# hold in shift
+# Hold in shift is left unrepaired. Its misses end at the register-port request
+# synchronizers and the csr_rdata outputs, which func bounds only by the
+# 1,250 ps crossing limit and the 4.5 ns port budget, so buffers there would
+# cost func setup nothing. But this openroad can't hold both modes in one
+# session. The sign-off SDC helper refuses shift's referenced input delays on
+# ports that func already delays. With its table cleared, the func scenes lost
+# their constraints, and the parasitics estimator aborted on a scene defined
+# after its first estimate. A repair in a shift-only session would see no func
+# check at all.
+
+# legalize what changed
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $old_places $name] || [dict get $old_places $name] ne [inst_place $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# nets to route again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_places $name] && [dict get $old_places $name] eq [inst_place $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set unwired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco: [dict size $touched] nets changed, $unwired wires removed"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt
+
+# detailed route
+# A cell that lands where no access point is left stops the router with
+# DRT-1231. The wires of the nets on those pins are then removed and the route
+# is run again.
+set route_iterations $::env(ECO_ROUTE_ITERATIONS)
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt \
+      -droute_end_iter [expr {$route_iterations - 1}] -drc_report_iter_step 10 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\]\s+\S+\s+(\S+)} "$output\n$message"]
+  if {$pins eq "" || $attempt == $attempts} {
+    error "detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, their wires removed"
+}
+set violations [drt::detailed_route_num_drvs]
+
+write_db $build/eco.odb
+puts "eco: database written"
+
+# timing on the new routes
+# Extraction runs only now, because it rewrites the wires that the database
+# was written from.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/eco.spef
+}
+report_state after
+set stream [open $reports/eco_summary.txt a]
+puts $stream "after router violations $violations"
+close $stream
+puts "eco: reports written"
