@@ -11,6 +11,7 @@ module madtom_dpa_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int FIT_PHOTONS = 81;
 
   // Slots 2 and 3 are rewritten by the frame-boundary run, so the short frame has its own.
   localparam int SHORT_SLOT = 6;
@@ -676,6 +677,50 @@ module madtom_dpa_tb;
           charge = 20000 + probe_charge(top, unit) % 5000;
           put_pixel(slot, top + 5, 16 * unit + 15, charge);
           put_pixel(slot, top + 5, 16 * unit + 16, charge);
+        end
+      end
+    endfunction
+
+    // The even bands of the join frame test label moves, and the odd bands the engine's load
+    // time. An even band opens with 96 singles on the even columns, which hold 96 labels at
+    // once. In the next row a pixel under every fourth gap joins the two singles beside it,
+    // and the right one is absorbed. The joins move by one single from one even band to the
+    // next, so that in four bands every single but the first is absorbed once. The left
+    // single takes all four photons, while the right one would hold a photon of its own if it
+    // stayed a droplet.
+    static function void make_join_frame(input int slot, input config_t settings,
+                                         input string name);
+      int top;
+      int shape [10][2] = '{'{0, 0}, '{0, 1}, '{1, 1}, '{1, 2}, '{1, 3}, '{2, 3}, '{2, 4},
+                            '{2, 5}, '{3, 2}, '{3, 3}};
+      int weight [10] = '{7, 9, 10, 12, 11, 13, 10, 8, 9, 11};
+      clear_slot(slot, name);
+      slot_config[slot] = settings;
+      for (int band = 0; band < 31; band++) begin
+        top = 8 * band + 1;
+        if (band % 2 == 0) begin
+          for (int single = 0; single < 96; single++)
+            put_pixel(slot, top + 1, 2 * single, 900);
+          for (int left = 2 * ((band / 2) % 4); left + 2 < 192; left += 8) begin
+            put_pixel(slot, top + 1, left, 3600);
+            put_pixel(slot, top + 1, left + 2, 550);
+            put_pixel(slot, top + 2, left + 1, 150);
+          end
+        end else begin
+          // Two droplets of 4 rows and 16 columns close just ahead of one of 4 rows and 6
+          // columns, so that engines 0 and 1 are still loading their boxes when it arrives and
+          // it goes to engine 2. A single of no photons lies two columns right of its box in the
+          // last row, in a word that the box reads. FIT_PHOTONS photons end 7 cycles before the
+          // deadline when the box is read once, so a second read (12 or 13 cycles) would cut
+          // the droplet. The count needs tuning if the engine's load time changes.
+          for (int column = 0; column < 16; column++) begin
+            put_pixel(slot, top + column / 4, 64 + column, 250 + 7 * column);
+            put_pixel(slot, top + column / 4, 96 + column, 260 + 5 * column);
+          end
+          foreach (shape[pixel])
+            put_pixel(slot, top + shape[pixel][0], 128 + shape[pixel][1],
+                      FIT_PHOTONS * int'(settings.energy) * weight[pixel] / 100);
+          put_pixel(slot, top + 3, 135, 300);
         end
       end
     endfunction
@@ -2150,8 +2195,11 @@ module madtom_dpa_tb;
     end
     if (test == "blocks") begin
       steps::make_window_frame(1, PEAK_CONFIG, "window frame");
-      steps::find_droplets(1);
-      steps::place_droplets(1);
+      steps::make_join_frame(2, MERGE_CONFIG, "join frame");
+      for (int slot = 1; slot < 3; slot++) begin
+        steps::find_droplets(slot);
+        steps::place_droplets(slot);
+      end
     end
     if (test == "exhaust") begin
       steps::make_short_frame(SHORT_SLOT, slot_config[0], "short frame");
@@ -2169,7 +2217,7 @@ module madtom_dpa_tb;
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
       "singles":     steps::run_frames(4);
-      "blocks":      steps::run_frames(2);
+      "blocks":      steps::run_frames(3);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
         steps::run_pair(1);

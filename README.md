@@ -23,7 +23,7 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Final netlist against the RTL | pass | 6,722 of 19,691 registers differ in the proof (was 11,137 of 20,246 with 10,839 unpaired) | 2026-12-25-signoff-2 |
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | CI on a clean clone of 31a3dfa |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | CI on a clean clone of ddf4ccf |
-| Mutants | 85% of 30, 70% of 20 in control logic | 96.7%, 75.0% (6 survivors listed) | CI on a clean clone of ddf4ccf |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1 |
 | CI | about 20 minutes | 1,384 s and 1,656 s, every step passes | clean clones of ddf4ccf and 31a3dfa, empty HOME |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,292 clocks | make scan_shift on the database of route-6 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-6 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
