@@ -33,8 +33,16 @@ memory_collect
 memory_map
 opt_clean
 
+# Flip-flops that load the same value stay apart, as in the RTL. Merged, the
+# proof against the RTL finds no partner for the one removed and loses every
+# cone that reads it.
+setattr -set keep 1 t:$*dff*
+
 # generic synthesis, flat
-synth -flatten -top $top -run :fine
+# State machines keep their RTL codes. The one-hot recoding of
+# u_segments.segment_last, which has no reset, gives its unused code another
+# meaning, and the proof against the RTL cannot pair the two encodings.
+synth -flatten -top $top -run :fine -nofsm
 synth -top $top -run fine: -noabc
 
 # registers are named after the signal they drive
@@ -47,6 +55,8 @@ foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern
 }
 dfflibmap -liberty $flop_liberty {*}$dont_use_args -dont_use DFFHQNx2* -dont_use DFFHQNx3*
+# mapped flip-flops that nothing reads can go now
+setattr -unset keep t:DFF*
 opt
 setundef -zero
 
