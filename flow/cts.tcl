@@ -290,18 +290,33 @@ while {1} {
 }
 
 # tap buffer size
-# A level of the tree is 35 to 40 ps at SS, so each tap buffer then takes the size
-# that brings its macro nearest the listed offset at both corners.
+# A level of the tree is 30 to 40 ps at SS, so each tap buffer then takes the size
+# that brings its macro nearest the listed offset at both corners. A swapped cell
+# leaves its nets without parasitics until they are estimated again, which takes
+# some 20 s here, so the sizes are compared without them and the difference that
+# the wires make to the current size is added back to each.
 set tap_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 dict for {key tap} $taps {
   set offset [lindex $key 2]
+  set iterm [lindex [dict get $tap iterms] 0]
   set buffer [[dict get $tap input] getInst]
-  set best [[$buffer getMaster] getName]
-  set error [miss [lindex [dict get $tap iterms] 0] $offset]
+  set current [[$buffer getMaster] getName]
+  measure
+  lassign [offsets $iterm] wired_slow wired_fast
+  set bare {}
   foreach cell $tap_ladder {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    set trial [miss [lindex [dict get $tap iterms] 0] $offset]
+    dict set bare $cell [offsets $iterm]
+  }
+  lassign [dict get $bare $current] bare_slow bare_fast
+  set best $current
+  set error [expr {max(abs($wired_slow - $offset), abs($wired_fast - $offset))}]
+  dict for {cell built} $bare {
+    lassign $built slow fast
+    set slow [expr {$slow + $wired_slow - $bare_slow}]
+    set fast [expr {$fast + $wired_fast - $bare_fast}]
+    set trial [expr {max(abs($slow - $offset), abs($fast - $offset))}]
     if {$trial < $error} {
       set best $cell
       set error $trial
