@@ -24,7 +24,7 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | CI on a clean clone of 31a3dfa |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | CI on a clean clone of ddf4ccf |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1 |
-| CI | about 20 minutes | 1,384 s and 1,656 s, every step passes | clean clones of ddf4ccf and 31a3dfa, empty HOME |
+| CI | about 20 minutes | 1,362 s and 1,407 s, every step passes | clean clones of fc9197c and 80e5869, empty HOME, with other runs on the machine |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,292 clocks | make scan_shift on the database of route-6 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-6 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
@@ -48,7 +48,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run --early` on the placed database and the floorplan check, which also follows the scan chains. `make place` builds the flow alone, one stage at a time (synth, floorplan, pdn, place), each stage rerunning only when the content of its inputs changes. `make gds` goes on through cts, grt, repair (setup and hold on global-route parasitics), route (ROUTE_ITERATIONS passes, 5 by default; the router runs on jemalloc where the machine has it), eco (slew, setup and hold repair on parasitics extracted from the routed database, then legalization of the changed cells and a new route of their nets, ECO_ROUTE_ITERATIONS passes, 20 by default), finish and the GDS, and `make signoff` builds everything, runs the whole `signoff run` in both modes and then the project's own checks: `check_floorplan`, `check_clock` (insertion delay, skew and schedule at SS, TT and FF), `check_cells` (hold buffers, SLVT share), `scan_shift` (a shift simulation through every chain), `four_state` (Icarus, no unknown control output after reset) and `merge_rate` (the testbench's merge_rate frame, which fails on the design and is listed). Each check prints PASS or FAIL for every item and fails when it cannot run. `make views` writes the hand-off views of the final database into build/views (GDS, LEF abstract, Liberty models of both modes at SS, TT and FF, netlists with and without supply pins, SPEF and the SDC of both modes), reads each back with the tool that uses it, and runs as part of `make signoff`. After it and `make check_clock`, `make tables RUN=...` generates the measured tables of doc/integration.rst, naming the run.
+It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run --early` on the placed database and the floorplan check, which also follows the scan chains. `make place` builds the flow alone, one stage at a time (synth, floorplan, pdn, place), each stage rerunning only when the content of its inputs changes. `make gds` goes on through cts (the flow's own clock trees in flow/clock_tree.tcl, the SRAM clock taps of the schedule, then setup and hold repair), grt, repair (setup and hold on global-route parasitics), route (ROUTE_ITERATIONS passes, 5 by default; the router runs on jemalloc where the machine has it), eco (slew, setup and hold repair on parasitics extracted from the routed database, then legalization of the changed cells and a new route of their nets, ECO_ROUTE_ITERATIONS passes, 20 by default), finish and the GDS, and `make signoff` builds everything, runs the whole `signoff run` in both modes and then the project's own checks: `check_floorplan`, `check_clock` (insertion delay, skew and schedule at SS, TT and FF), `check_cells` (hold buffers, SLVT share), `scan_shift` (a shift simulation through every chain), `four_state` (Icarus, no unknown control output after reset) and `merge_rate` (the testbench's merge_rate frame, which fails on the design and is listed). Each check prints PASS or FAIL for every item and fails when it cannot run. `make views` writes the hand-off views of the final database into build/views (GDS, LEF abstract, Liberty models of both modes at SS, TT and FF, netlists with and without supply pins, SPEF and the SDC of both modes), reads each back with the tool that uses it, and runs as part of `make signoff`. After it and `make check_clock`, `make tables RUN=...` generates the measured tables of doc/integration.rst, naming the run.
 
 ## Release
 
