@@ -171,6 +171,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# nets of the pins that the router found without access in an earlier session
+set no_access_file $build/eco_no_access.txt
+if {[file exists $no_access_file]} {
+  set stream [open $no_access_file]
+  foreach pin [split [string trim [read $stream]] \n] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: recorded pin $pin not found"
+    }
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $stream
+}
 set unwired 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -186,31 +199,29 @@ global_route -end_incremental -allow_congestion \
 
 # detailed route
 # A cell that lands where no access point is left stops the router with
-# DRT-1231. The wires of the nets on those pins are then removed and the route
-# is run again.
+# DRT-1231. Routed again in the same session, the block stalled at 8,558
+# violations (run eco-3), so the stage records those pins and stops, and
+# scripts/eco.sh runs it again in a new session, which removes the wires of
+# their nets with the others above.
 set route_iterations $::env(ECO_ROUTE_ITERATIONS)
-set attempts 3
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt \
-      -droute_end_iter [expr {$route_iterations - 1}] -drc_report_iter_step 10 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\]\s+\S+\s+(\S+)} "$output\n$message"]
-  if {$pins eq "" || $attempt == $attempts} {
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter [expr {$route_iterations - 1}] -drc_report_iter_step 10 -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\]\s+Pin\s+(\S+)} "$output\n$message"]
+  if {$pins eq ""} {
     error "detailed route failed: $message"
   }
+  set stream [open $no_access_file a]
   foreach {match pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+    puts $stream [string map {\\ ""} $pin]
   }
-  puts "eco: route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, their wires removed"
+  close $stream
+  puts "eco: [expr {[llength $pins] / 2}] pins without access recorded, the stage runs again"
+  exit 3
 }
 set violations [drt::detailed_route_num_drvs]
 

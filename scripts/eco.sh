@@ -14,8 +14,14 @@ if [ ! -s "$build/route.spef" ]; then
   exit 1
 fi
 
-"$@" flow/eco.tcl
-status=$?
+# A session that finds pins without access records them and exits with 3,
+# and the next session removes the wires of their nets as well.
+rm -f "$build/eco_no_access.txt"
+for session in 1 2 3; do
+  "$@" flow/eco.tcl
+  status=$?
+  [ $status -eq 3 ] || break
+done
 if [ $status -ne 0 ] && [ $status -lt 128 ]; then
   exit $status
 fi
