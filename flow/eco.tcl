@@ -217,7 +217,7 @@ if {$failed} {
   }
   set stream [open $no_access_file a]
   foreach {match pin} $pins {
-    puts $stream [string map {\\ ""} $pin]
+    puts $stream $pin
   }
   close $stream
   puts "eco: [expr {[llength $pins] / 2}] pins without access recorded, the stage runs again"
