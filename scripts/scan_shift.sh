@@ -53,6 +53,13 @@ grep -E '^ [A-Za-z_][A-Za-z0-9_]* ' "$netlist" | awk '$1 !~ /^(wire|input|output
   | sort -u > "$work/cells.txt"
 sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/models/*.v | sort -u > "$work/modelled.txt"
 grep -E '^ [A-Za-z_][A-Za-z0-9_]* .*\(\);$' "$netlist" | awk '{ print $1 }' | sort -u > "$work/physical.txt"
+# Liberty gives a clock gate no function, so every size of the gate takes the
+# model of ICGx2 under its own name.
+grep '^ICGx' "$work/cells.txt" | grep -vxF -f "$work/modelled.txt" | while read -r gate; do
+  sed "s/\bICGx2_ASAP7_75t_L\b/$gate/" tb/models/ICGx2_ASAP7_75t_L.v
+done > "$work/gates.v"
+grep '^ICGx' "$work/cells.txt" >> "$work/modelled.txt"
+sort -u -o "$work/modelled.txt" "$work/modelled.txt"
 comm -23 "$work/cells.txt" "$work/modelled.txt" | comm -23 - "$work/physical.txt" > "$work/from_liberty.txt"
 # Physical cells (taps) have no signal pins and get empty modules.
 sed 's/.*/module & (); endmodule/' "$work/physical.txt" > "$work/physical.v"
@@ -72,7 +79,7 @@ yosys -q -l "$work/models.log" -p "$reads select $(tr '\n' ' ' < "$work/from_lib
 # simulate
 start=$(date +%s)
 iverilog -g2012 -DSCAN_PROBES -I "$work" -s scan_shift_tb -o "$work/scan_shift.vvp" \
-  tb/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/physical.v" tb/models/*.v > "$work/compile.log" 2>&1 \
+  tb/scan_shift_tb.sv "$netlist" "$work/cells.v" "$work/physical.v" "$work/gates.v" tb/models/*.v > "$work/compile.log" 2>&1 \
   || fail "testbench or netlist does not compile (see $work/compile.log)"
 timeout "$timeout" vvp -n "$work/scan_shift.vvp" +lengths="$work/lengths.txt" > "$work/scan_shift.log" 2>&1
 status=$?
