@@ -51,7 +51,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - The skew schedule named eight macro clock pins where there are twelve, and a 60 ps offset built from buffers is about 28 ps at FF, so one value cannot hold at both corners.
      - Moderate
      - All twelve pins are listed, each within 20 ps of the built offset at SS and FF, and about 75 ps at most when built from buffers.
-     - ``make check_clock`` on the clock tree of the frozen RTL (2026-12-24-cts-3): cmap within 20 ps at SS and FF and the table at SS; the label buffer lands 34 to 42 ps short, the ring 30 ps late and the table 28 ps short at FF, since the values came from an earlier placement. Listed as open (clock_schedule).
+     - ``make check_clock``. On placement parasitics with the flow's own tree and tap buffers sized to the offsets (cts-trial-9) every group is within 20 ps at SS and FF. On the routed database of route-7 (sign-off run 2026-12-25-signoff-3), whose taps were sized before that correction, only cmap is within 20 ps; the listed values come from an earlier placement. Listed as open (clock_schedule).
    * - R9
      - The first cell-area estimate of 5,700 um2 was below the flip-flops alone (about 4,000 um2 as scan flip-flops).
      - Moderate
@@ -60,8 +60,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R10
      - Stock RVT clock trees of this size reach about 480 ps of insertion delay against 350 ps.
      - Moderate
-     - LVT clock buffers and gates, clock wires estimated on M5 to M7.
-     - ``make check_clock`` on the clock tree of the frozen RTL (2026-12-24-cts-3): 479.5 ps at SS, 366.0 ps at TT, 302.5 ps at FF with LVT buffers and clock wires on M5. The gated branches nest two gates deep. Listed as open (core_clk_insertion).
+     - The flow builds its own trees in SLVT, every register the same number of cells below the root and a clock gate in place of one buffer (flow/clock_tree.tcl).
+     - ``make check_clock``: 356.3 ps at SS, 286.6 ps at TT, 250.7 ps at FF on placement parasitics (cts-5), and 512.2, 436.7 and 397.8 ps on the routed database of route-7 (sign-off run 2026-12-25-signoff-3), against 599.1, 478.4 and 412.0 ps with the builder's tree (route-6). Routing adds about 150 ps at the latest register, on label-graph branches that cross the labeler. Listed as open (core_clk_insertion).
    * - R11
      - A droplet that starts beside one closed for overflow has the closed droplet's pixels in its window. The flood fill takes them, the new droplet's photon lands on the closed droplet's peak and overwrites its count. Such a window can also hold more than 16 pixels.
      - Serious

@@ -4,41 +4,41 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The design is not signed off. The second whole `signoff run` in both modes (2026-12-25-signoff-2) was made on the routed, filled GDS of run route-6, built by the flow of 3fc7f37 from the RTL frozen at 81f0af7. Every check that fails in it is on the pending list with its figure, so the misses are listed and none is hidden; the open items are setup by 86.1 ps at SS, hold in func at FF and in shift, 23 pins over the slew limit, port-register skew and clock slew, the insertion delay and skew of the clock tree, 33 router violations with 4 shorts and 2 DRC markers, and the check of the final netlist against the RTL. IR drop, power, gate-level simulation, equivalence, crossings, structure and the bench pass. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the sign-off runs.
+The design is not signed off. The latest whole `signoff run` in both modes (2026-12-25-signoff-3) was made on the routed, filled GDS of run route-7, built by the flow of d43f630 from the RTL frozen at 81f0af7, with the flow's own SLVT clock trees and without its eco stage, which stalled in that run. It gave SIGNOFF FAIL whose only failure was the pending row of DRC, which now passes; that row is removed, so the same build gives SIGNOFF OPEN with every miss listed. The open items are setup by 47.8 ps at SS, hold in func at TT and FF and in shift, 16 pins over the slew limit, one clock pin over the clock-slew limit, the insertion delay, skew and schedule of the clock tree, 19 router violations with one short, and the check of the final netlist against the RTL. Port-register skew, DRC, IR drop, power, gate-level simulation, equivalence, crossings, structure and the bench pass. Later commits correct the tap sizing of the schedule, the eco stage's handling of pins without router access and the scan shift check, and change synthesis so that the proof against the RTL pairs every register; none of these has been through a whole run yet. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the sign-off runs.
 
 The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
-![routed layout, 2026-12-25-route-6](runs/route.png)
+![routed layout, 2026-12-25-route-7](runs/route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL, whose only failure was a pending row (IR) under which nothing failed any more; that row is removed, and every other miss is listed | 2026-12-25-signoff-2 |
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns | -26.0 ps after placement, -0.1 ps after the tree, -187.1 ps on global-route parasitics, -23.3 ps after repair there, -86.1 ps at sign-off (145 endpoints) | 2026-12-24-place-13, 2026-12-25-cts-4, -grt-8, -repair-1, -signoff-2 |
-| Hold, func and shift, SS to FF | met | func: met at SS and TT, -10.9 ps at FF (85 endpoints); shift: -201.1 ps at SS on the handshake synchronizers, 52.6 ps of output hold on csr_rdata | 2026-12-25-signoff-2 |
-| Slew, port-register skew, clock slew | sign-off limits | 23 pins over 0.32 ns at SS (worst 377 ps); port skew 121.8 ps at SS against 62.5; clock slew 194.1 ps at TT against 60 | 2026-12-25-signoff-2 |
-| Static IR drop | 2% | passes | 2026-12-25-signoff-2 |
-| Detailed routing, DRC, LVS | clean | 33 router violations after five passes; 2 M4.S.2 markers; 4 shorts | 2026-12-25-route-6, -signoff-2 |
-| Power | sign-off's workload | passes (5 of 5 items) | 2026-12-25-signoff-2 |
-| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-25-signoff-2 |
-| Final netlist against the RTL | pass | 6,722 of 19,691 registers differ in the proof (was 11,137 of 20,246 with 10,839 unpaired) | 2026-12-25-signoff-2 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | CI on a clean clone of 31a3dfa |
-| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | CI on a clean clone of ddf4ccf |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1 |
-| CI | about 20 minutes | 1,362 s and 1,407 s, every step passes | clean clones of fc9197c and 80e5869, empty HOME, with other runs on the machine |
-| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,292 clocks | make scan_shift on the database of route-6 |
-| Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-6 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL, whose only failure was a pending row (DRC) under which nothing failed any more; that row is removed, and every other miss is listed | 2026-12-25-signoff-3 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns | -26.0 ps after placement, +0.6 ps after the tree, -171.0 ps on global-route parasitics, -16.5 ps after repair there, -47.8 ps at sign-off (68 endpoints, TNS -935 ps) | 2026-12-24-place-13, 2026-12-25-cts-5, -grt-9, -repair-2, -signoff-3 |
+| Hold, func and shift, SS to FF | met | func: met at SS, -17.9 ps at TT, -39.5 ps at FF (59 endpoints); shift: -78.8 to -94.1 ps on the handshake synchronizer, 17.3 ps of output hold on csr_rdata at FF | 2026-12-25-signoff-3 |
+| Slew, port-register skew, clock slew | sign-off limits | 16 pins over 0.32 ns at SS (worst 351.7 ps); port skew passes; clock slew 69.5 ps at TT on 1 pin against 60 | 2026-12-25-signoff-3 |
+| Static IR drop | 2% | passes | 2026-12-25-signoff-3 |
+| Detailed routing, DRC, LVS | clean | 19 router violations after five passes (2 shorts, M2); DRC passes; 1 short | 2026-12-25-route-7, -signoff-3 |
+| Power | sign-off's workload | passes (5 of 5 items) | 2026-12-25-signoff-3 |
+| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-25-signoff-3 |
+| Final netlist against the RTL | pass | 6,738 of 19,691 registers differ in the proof (the synthesis of 0744aab left 220 on its own netlist, runs rtl-1 to rtl-3) | 2026-12-25-signoff-3 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | CI on a clean clone of 4a7c7af; 2026-12-25-signoff-3 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3; CI on a clean clone of 4a7c7af |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1; CI on a clean clone of 4a7c7af |
+| CI | about 20 minutes | 1,362 s, 1,407 s and 1,371 s, every step passes | clean clones of fc9197c, 80e5869 and 4a7c7af, empty HOME, with other runs on the machine |
+| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,292 clocks | make scan_shift (script of fde968d) on the database of route-7 |
+| Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
-| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 128,648 | synthesis of 81f0af7 (place-11) |
-| Placed instances | about 50,000 (estimate) | 131,841 after placement, 148,704 after the tree, global route and repair | 2026-12-24-place-13, 2026-12-25-repair-1 |
+| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 128,648; 127,881 with equal flip-flops kept apart | synthesis of 81f0af7 (place-11); flow of 0744aab (run rtl-2) |
+| Placed instances | about 50,000 (estimate) | 131,841 after placement, 144,689 after the tree, global route and repair | 2026-12-24-place-13, 2026-12-25-repair-2 |
 | Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 53.99%, core 277.78 x 140.40 um, die 282.10 x 144.72 um (40,825 um2), floorplan check 51 of 51 | 2026-12-24-place-13 |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,228 flip-flops (19,645) | 2026-12-24-place-13 (floorplan check) |
-| core_clk insertion delay | at most 350 ps | 599.1 ps at SS, 478.4 ps at TT, 412.0 ps at FF | make check_clock on the database of route-6 |
-| Skew outside the schedule | at most 80 ps | 206.2 ps at SS, 186.8 ps at TT, 176.6 ps at FF | make check_clock on the database of route-6 |
-| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; all four miss at SS, cmap and ring are within 20 ps at FF | make check_clock on the database of route-6 |
-| Hold buffers | under 8% of standard-cell area | 4.80% (13,584 buffers) | make check_cells on the database of route-6 |
-| SLVT share of cells | at most 35% | 1.10% (1,586 of 144,213 cells) | make check_cells on the database of route-6 |
-| Global-route overflow | none | 406, after ten congestion iterations with adjustments that match the router's hot spots | 2026-12-25-grt-8 |
+| core_clk insertion delay | at most 350 ps | 512.2 ps at SS, 436.7 ps at TT, 397.8 ps at FF (356.3, 286.6, 250.7 ps on placement parasitics) | make check_clock on the databases of route-7 and cts-5 |
+| Skew outside the schedule | at most 80 ps | 158.5 ps at SS, 148.5 ps at TT, 144.4 ps at FF (75.1, 64.5, 60.0 ps on placement parasitics) | make check_clock on the databases of route-7 and cts-5 |
+| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; cmap within 20 ps, the others miss; every group within 20 ps on placement parasitics with the corrected tap sizing | make check_clock on the database of route-7; cts-trial-9 |
+| Hold buffers | under 8% of standard-cell area | 3.51% (9,753 buffers) | make check_cells on the database of route-7 |
+| SLVT share of cells | at most 35% | 3.36% (4,707 of 140,198 cells) | make check_cells on the database of route-7 |
+| Global-route overflow | none | 443, after ten congestion iterations with adjustments that match the router's hot spots | 2026-12-25-grt-9 |
 
 ## Using it
 
