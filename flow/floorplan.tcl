@@ -97,19 +97,24 @@ proc master_pin_side {master} {
 }
 
 # The pair centres follow the data flow from west to east: the label tables
-# sit at the west edge under the labeler, the ring banks near the middle between
-# the input stage and the engines. With the table pair west of centre, the wires
-# from the loop channel to the labeler crossed the west macro on M6 alone and
-# overflowed there (run 2026-12-24-grt-2), so the west macro is flush with the
-# core edge and the loop channel is 360 tracks of M5 wide. On a narrow core the
+# sit at the west edge under the labeler, the ring banks between the labeler
+# and the engines. With the table pair west of centre, the wires from the loop
+# channel to the labeler crossed the west macro on M6 alone and overflowed
+# there (run 2026-12-24-grt-2), so the west macro is flush with the core edge
+# and the loop channel is 360 tracks of M5 wide. The ring pair stood at 45% of
+# the width once, inside the labeler, where the banks left the labeler's
+# crossing wires only M6 at the north and south edges, and global route on the
+# placement overflowed 1,717 times beside them. At 68%, where the labeler
+# ends, it overflowed twice (runs place-14 and place-16). On a narrow core the
 # ring pair moves east, so that at least 10 um stays between the south label
 # table and ring bank, rows and halos included.
 set loop_channel 17.28
 set ring_channel 12.96
+set ring_share 0.68
 set table_width [lindex [macro_size [dict get $macro_of u_ltab_mem1]] 0]
 set bank_width [lindex [macro_size [dict get $macro_of u_ring_bank2]] 0]
 set loop_centre [expr {$core_lx + $table_width + $loop_channel / 2}]
-set ring_centre [expr {max($core_lx + 0.45 * $core_width,
+set ring_centre [expr {max($core_lx + $ring_share * $core_width,
   $loop_centre + $loop_channel / 2 + $table_width + 10.0 + $bank_width + $ring_channel / 2)}]
 
 foreach {wrapper edge facing} $macro_plan {
