@@ -14,7 +14,7 @@ design = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(s
 RTL = $(call design,files)
 RTL_INCLUDES = $(call design,inc)
 
-.PHONY: all synth floorplan pdn place cts grt repair route eco finish gds views tables check_floorplan check_clock check_cells scan_shift clean
+.PHONY: all synth floorplan pdn place cts grt repair route eco finish gds views tables place_congestion check_floorplan check_clock check_cells scan_shift clean
 all: gds
 
 # Stages are skipped by content, never by date, because build/ comes back from
@@ -112,6 +112,10 @@ tables:
 
 check_floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# global route of the placed database, overflow by 20 um tile
+place_congestion: place
+	$(OPENROAD) scripts/place_congestion.tcl
 
 # Both read build/flow/final.odb unless CHECK_DB names another database.
 check_clock:
