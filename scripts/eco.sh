@@ -15,12 +15,15 @@ if [ ! -s "$build/route.spef" ]; then
 fi
 
 # A session that finds pins without access records them and exits with 3,
-# and the next session removes the wires of their nets as well.
+# and the next session removes the wires of their nets as well. The exit can
+# crash in the teardown instead (signal 11 in run eco-5), so a new session
+# follows whenever this one logged that it recorded pins.
 rm -f "$build/eco_no_access.txt"
 for session in 1 2 3; do
   "$@" flow/eco.tcl
   status=$?
-  [ $status -eq 3 ] || break
+  recorded=$(grep -c '^eco: [0-9]* pins without access recorded' "$ECO_LOG")
+  [ "$recorded" -ge $session ] || break
 done
 if [ $status -ne 0 ] && [ $status -lt 128 ]; then
   exit $status
