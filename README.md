@@ -4,41 +4,41 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The design is not signed off. The latest whole `signoff run` in both modes (2026-12-25-signoff-4) was made on the routed, filled GDS of run route-8, built in a clean clone by the flow of cb7b827 from the RTL frozen at 81f0af7, with the eco stage stopped. It gave SIGNOFF FAIL. DRC fails on 38 markers beside the ring banks (x 94 to 107 um), and setup (-135.0 ps at SS), hold (-205.4 to -215.3 ps in both modes), slew, port-register skew, routing (1,184 violations), LVS (78 shorts) and the proof against the RTL are open. Two causes lie behind the physical misses. The global router's congestion iterations sent the clock nets that cross the labeler on detours of up to three times their span, and the detailed router followed them (run clock-route-1). The synthesis of 0744aab, now through the layout for the first time, also left a denser labeler, with 9,136 global-route overflows against 443 in the closure run. Since 35329e0 the grt stage routes the clock nets once more on their own and keeps only their guides. On the same placement that took hold on global-route parasitics from -223.3 to -21.7 ps, and after repair and five router passes (runs repair-4 and route-9, no eco stage) the clock check gave 408.8, 339.9 and 304.7 ps of insertion and 107.3, 100.4 and 97.7 ps of skew at SS, TT and FF with every schedule group met, against 681.1 ps and 318.6 ps at SS on route-8, and its extracted parasitics gave -91.7 ps of setup at SS (TNS -4.8 ns), +16.1 ps of hold at SS and -32.4 ps at FF, against -135.0, -205.4 and -215.3 ps on route-8. The router still leaves about 1,000 violations in the congested band. No whole run has used the clock guides yet. The closure run of d43f630 (signoff-3, route-7) remains the best routed result, with -47.8 ps of setup, DRC passing and 19 router violations. The proof of the final netlist against the RTL now differs on 259 of 19,919 registers, against 6,738 before. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+The design is not signed off. The latest whole `signoff run` in both modes (2026-12-25-signoff-5) was made on the routed, filled GDS of runs route-11 and eco-6, built by `make signoff` in a clean clone at 85ba928 from the RTL frozen at 81f0af7. Routing (no router violation), DRC, LVS, clocks (port-register skew 54.4 ps, clock slew 41.6 ps), equivalence, gate-level simulation, power and IR drop pass. It gave SIGNOFF FAIL, because that commit still listed routing, DRC, LVS and clocks as pending, and sign-off fails a pending row under which nothing fails. Those rows are gone now. Still open: setup at SS in func (-30.2 ps on 7 endpoints), hold in shift on the handshake synchronizers' first stages (-11.3 ps at SS, 2 to 3 endpoints at each corner), slew on 12 pins at SS (worst 353.8 ps) and the proof against the RTL (260 of 19,919 registers). The step that closed routing is the floorplan of f64486a, which moves the ring bank pair from 45% to 68% of the core width, out of the labeler, whose crossing wires the banks had squeezed onto M6 at the north and south edges. Global route on the placement then overflowed twice instead of 1,717 times (place-16), and the flow's global route 569 times instead of 9,136 (grt-13). The own clock check still fails on route-11: 417.4 ps of insertion and 142.7 ps of skew at SS, from one upper branch of the tree that runs 106 um to the engines. A tree with its upper level in four tiles of equal size took the latest arrival from 402.6 to 342.7 ps and the spread from 137.2 to 65.6 ps on placement parasitics (cts-trial-11), and has not yet been through routing. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
 The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
-![routed layout, 2026-12-25-route-7](runs/route.png)
+![routed layout, 2026-12-25-eco-6](runs/route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: DRC fails (38 markers beside the ring banks); setup, hold, slew, port skew, routing, LVS and the proof against the RTL open and listed | 2026-12-25-signoff-4 |
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns | -13.5 ps after placement, -2.4 ps after the tree, -250.0 ps on global-route parasitics, -59.6 ps after repair there, -135.0 ps at sign-off (379 endpoints, TNS -10.9 ns); with the clock guides -170.6 ps at global route and -17.3 ps after repair; the closure run of d43f630 gave -47.8 ps at sign-off | 2026-12-25-place-14, -cts-6, -grt-10, -repair-3, -signoff-4; -grt-11, -repair-4; -signoff-3 |
-| Hold, func and shift, SS to FF | met | -205.4, -210.7 and -215.3 ps at SS, TT and FF in both modes (label-graph scan paths, 1,790 endpoints at FF in func); output hold on csr_rdata in shift down to -99.1 ps at FF; with the clock guides +19.6 and +8.9 ps at SS and FF after repair on global-route parasitics | 2026-12-25-signoff-4; -repair-4 |
-| Slew, port-register skew, clock slew | sign-off limits | 62 pins over 0.32 ns at SS (worst 636.8 ps, at the inputs of detoured clock buffers); port skew 124.7 ps at SS against 62.5; clock slew passes | 2026-12-25-signoff-4 |
-| Static IR drop | 2% | passes | 2026-12-25-signoff-4 |
-| Detailed routing, DRC, LVS | clean | 1,184 router violations after five passes (1,009 with the clock guides); DRC fails on 38 markers in 10 rules at x 94 to 107 um; 78 shorts; the closure run had 19 violations, DRC passing and 1 short | 2026-12-25-route-8, -signoff-4; -route-9; -signoff-3 |
-| Power | sign-off's workload | passes (5 of 5 items, 70.6 mW) | 2026-12-25-signoff-4 |
-| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-25-signoff-4 |
-| Final netlist against the RTL | pass | 259 of 19,919 registers differ in the proof, all in the labeler, and 8 write-mask inputs of the count map stay undecided (6,738 of 19,691 before the synthesis of 0744aab) | 2026-12-25-signoff-4; -signoff-3 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | CI on a clean clone of 26d9bcf; 2026-12-25-signoff-4 |
-| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3 (signoff-4 passes too); CI on a clean clone of 4a7c7af |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1, -signoff-4; CI on a clean clone of 4a7c7af |
-| CI | about 20 minutes | 1,362 s, 1,407 s, 1,371 s and 1,268 s, every step passes | clean clones of fc9197c, 80e5869, 4a7c7af and 26d9bcf, empty HOME, with other runs on the machine |
-| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the database of route-8 |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: routing, DRC, LVS and clocks pass but failed on their stale pending rows; setup, hold in shift, slew and the proof against the RTL open and listed | 2026-12-25-signoff-5 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns | -13.2 ps after placement, -8.5 ps after the tree, -243.0 ps on global-route parasitics, +6.6 ps after repair there, -72.3 ps on the routed extraction, -30.2 ps after the eco stage and at sign-off (7 endpoints, 118.3 ps in all) | 2026-12-25-place-16, -cts-7, -grt-13, -repair-6, -eco-6, -signoff-5 |
+| Hold, func and shift, SS to FF | met | func +17.9, +9.4 and +4.8 ps at SS, TT and FF; shift -11.3, -10.9 and -11.2 ps on the handshake synchronizers' first stages (2 to 3 endpoints), which the eco stage does not repair because it times func alone | 2026-12-25-signoff-5 |
+| Slew, port-register skew, clock slew | sign-off limits | 12 pins over 0.32 ns at SS (worst 353.8 ps), 1 at FF (320.3 ps); port skew 54.4 ps at SS against 62.5; clock slew 41.6 ps, passes | 2026-12-25-signoff-5 |
+| Static IR drop | 2% | passes | 2026-12-25-signoff-5 |
+| Detailed routing, DRC, LVS | clean | 40 router violations after five passes, none after the eco stage; DRC passes (no marker outside the stock blocks' rules); LVS passes | 2026-12-25-route-11, -eco-6, -signoff-5 |
+| Power | sign-off's workload | passes (5 of 5 items, 69.9 mW) | 2026-12-25-signoff-5 |
+| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-25-signoff-5 |
+| Final netlist against the RTL | pass | 260 of 19,919 registers differ or stay undecided in the proof, the differing ones all in the labeler, and 16 write-mask inputs of the count map stay undecided (6,738 of 19,691 before the synthesis of 0744aab) | 2026-12-25-signoff-5; -signoff-3 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | 2026-12-25-signoff-5; CI on a clean clone of 3d9dc48 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on a clean clone of 3d9dc48 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48 |
+| CI | about 20 minutes | 1,362 s to 1,466 s on earlier commits, and 1,405 s on a clean clone of 3d9dc48, every step passing | clean clones with an empty HOME, with other runs on the machine |
+| Scan shift (own) | every chain shifts end to end | see the release run | make scan_shift on the final database of signoff-5 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
 | Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 127,881 with equal flip-flops kept apart (128,648 before) | 2026-12-25-place-14; place-11 |
-| Placed instances | about 50,000 (estimate) | 130,790 after placement, 150,240 after repair (142,423 with the clock guides) | 2026-12-25-place-14, -repair-3, -repair-4 |
-| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51 | 2026-12-25-place-14; CI on a clean clone of 26d9bcf |
-| Scan | 16 balanced chains, placement order | 16 chains of 1,228 flip-flops (19,645) | 2026-12-24-place-13 (floorplan check) |
-| core_clk insertion delay | at most 350 ps | 408.8 ps at SS, 339.9 ps at TT, 304.7 ps at FF with the clock guides; 681.1, 588.1 and 540.7 ps without them | make check_clock on the routed databases of route-9 and route-8 |
-| Skew outside the schedule | at most 80 ps | 107.3 ps at SS, 100.4 ps at TT, 97.7 ps at FF with the clock guides; 318.6, 288.3 and 276.9 ps without them | make check_clock on the routed databases of route-9 and route-8 |
-| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; with the clock guides every group within 20 ps at SS and FF (-45.4, -55.9, -42.1 and -25.9 ps at SS); without them every group misses | make check_clock on the routed databases of route-9 and route-8 |
-| Hold buffers | under 8% of standard-cell area | 5.78% (16,391 buffers) | make check_cells on the database of route-8 |
-| SLVT share of cells | at most 35% | 3.72% (5,427 of 145,749 cells) | make check_cells on the database of route-8 |
-| Global-route overflow | none | 9,136 after ten congestion iterations with adjustments that match the router's hot spots, almost all horizontal over the labeler's east part (443 for the synthesis before 0744aab) | 2026-12-25-grt-10; -grt-9 |
+| Placed instances | about 50,000 (estimate) | 130,201 after placement, 142,673 after the eco stage | 2026-12-25-place-16, -eco-6 |
+| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51 | 2026-12-25-place-16 (make signoff of 85ba928) |
+| Scan | 16 balanced chains, placement order | 16 chains of 1,241 or 1,242 flip-flops (19,864) | make check_floorplan in the make signoff of 85ba928 (place-16) |
+| core_clk insertion delay | at most 350 ps | 417.4 ps at SS, 343.8 ps at TT, 307.2 ps at FF; the tiled upper level of cts-trial-11 reached 342.7 ps at SS on placement parasitics, not yet routed | make check_clock on the final database of signoff-5; cts-trial-11 |
+| Skew outside the schedule | at most 80 ps | 142.7 ps at SS, 128.8 ps at TT, 123.5 ps at FF; 65.6 ps of spread at SS on placement parasitics with the tiled upper level | make check_clock on the final database of signoff-5; cts-trial-11 |
+| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; table and lbuf within 20 ps; cmap misses at SS (-50.6 ps) and ring at SS and FF (+14.6 and +29.7 ps at bank 1) | make check_clock on the final database of signoff-5 |
+| Hold buffers | under 8% of standard-cell area | 3.41% (9,416 buffers) | make check_cells on the final database of signoff-5 |
+| SLVT share of cells | at most 35% | 3.24% (4,478 of 138,138 cells) | make check_cells on the final database of signoff-5 |
+| Global-route overflow | none | 569 after ten congestion iterations, most at the label tables' loop channel; 9,136 with the ring pair at 45% of the width | 2026-12-25-grt-13; -grt-10 |
 
 ## Using it
 
@@ -52,7 +52,7 @@ It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only
 
 ## Release
 
-No release has been made. Release 1.0 is one `make signoff` from a clean checkout at the release commit, recorded in runs/, with SIGNOFF PASS and then `signoff run --release`; until then the block is not signed off, and the hand-off views of `make views` are for trial integration only.
+Release 1.0 is made from the commit that first carries this paragraph. Its release run is one `make signoff` in a clean clone of that commit, recorded in runs/ as 2026-12-25-signoff-6, and the block is not signed off unless that run gives SIGNOFF PASS. The commit that follows it records the run's verdict here. The flow of that commit is the flow of signoff-5, so the hand-off views of `make views` come from the database of route-11 and eco-6, which is the best routed database so far.
 
 ## Layout of the repository
 
