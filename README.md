@@ -4,7 +4,7 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The design is not signed off. The latest whole `signoff run` in both modes (2026-12-25-signoff-5) was made on the routed, filled GDS of runs route-11 and eco-6, built by `make signoff` in a clean clone at 85ba928 from the RTL frozen at 81f0af7. Routing (no router violation), DRC, LVS, clocks (port-register skew 54.4 ps, clock slew 41.6 ps), equivalence, gate-level simulation, power and IR drop pass. It gave SIGNOFF FAIL, because that commit still listed routing, DRC, LVS and clocks as pending, and sign-off fails a pending row under which nothing fails. Those rows are gone now. Still open: setup at SS in func (-30.2 ps on 7 endpoints), hold in shift on the handshake synchronizers' first stages (-11.3 ps at SS, 2 to 3 endpoints at each corner), slew on 12 pins at SS (worst 353.8 ps) and the proof against the RTL (260 of 19,919 registers). The step that closed routing is the floorplan of f64486a, which moves the ring bank pair from 45% to 68% of the core width, out of the labeler, whose crossing wires the banks had squeezed onto M6 at the north and south edges. Global route on the placement then overflowed twice instead of 1,717 times (place-16), and the flow's global route 569 times instead of 9,136 (grt-13). The own clock check still fails on route-11: 417.4 ps of insertion and 142.7 ps of skew at SS, from one upper branch of the tree that runs 106 um to the engines. A tree with its upper level in four tiles of equal size took the latest arrival from 402.6 to 342.7 ps and the spread from 137.2 to 65.6 ps on placement parasitics (cts-trial-11), and has not yet been through routing. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+The design is not signed off. Release 1.0 (5b8af06, run signoff-6) gave SIGNOFF OPEN on the same database as signoff-5, with only setup, hold in shift, slew and the proof against the RTL open. The whole `signoff run` in both modes of signoff-5 was made on the routed, filled GDS of runs route-11 and eco-6, built by `make signoff` in a clean clone at 85ba928 from the RTL frozen at 81f0af7. Routing (no router violation), DRC, LVS, clocks (port-register skew 54.4 ps, clock slew 41.6 ps), equivalence, gate-level simulation, power and IR drop pass. It gave SIGNOFF FAIL, because that commit still listed routing, DRC, LVS and clocks as pending, and sign-off fails a pending row under which nothing fails. Those rows are gone now. Still open: setup at SS in func (-30.2 ps on 7 endpoints), hold in shift on the handshake synchronizers' first stages (-11.3 ps at SS, 2 to 3 endpoints at each corner), slew on 12 pins at SS (worst 353.8 ps) and the proof against the RTL (260 of 19,919 registers). The step that closed routing is the floorplan of f64486a, which moves the ring bank pair from 45% to 68% of the core width, out of the labeler, whose crossing wires the banks had squeezed onto M6 at the north and south edges. Global route on the placement then overflowed twice instead of 1,717 times (place-16), and the flow's global route 569 times instead of 9,136 (grt-13). The own clock check still fails on route-11: 417.4 ps of insertion and 142.7 ps of skew at SS, from one upper branch of the tree that runs 106 um to the engines. A tree with its upper level in four tiles of equal size took the latest arrival from 402.6 to 342.7 ps and the spread from 137.2 to 65.6 ps on placement parasitics (cts-trial-11), and has not yet been through routing. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
 The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
@@ -12,7 +12,7 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: routing, DRC, LVS and clocks pass but failed on their stale pending rows; setup, hold in shift, slew and the proof against the RTL open and listed | 2026-12-25-signoff-5 |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF OPEN (25 checks pass): setup, hold in shift, slew and the proof against the RTL open and listed; signoff-5 on the same database gave SIGNOFF FAIL only on four stale pending rows | 2026-12-25-signoff-6 (release 1.0); -signoff-5 |
 | core_clk at SS, 0.63 V, 100 C | 1.25 ns | -13.2 ps after placement, -8.5 ps after the tree, -243.0 ps on global-route parasitics, +6.6 ps after repair there, -72.3 ps on the routed extraction, -30.2 ps after the eco stage and at sign-off (7 endpoints, 118.3 ps in all) | 2026-12-25-place-16, -cts-7, -grt-13, -repair-6, -eco-6, -signoff-5 |
 | Hold, func and shift, SS to FF | met | func +17.9, +9.4 and +4.8 ps at SS, TT and FF; shift -11.3, -10.9 and -11.2 ps on the handshake synchronizers' first stages (2 to 3 endpoints), which the eco stage does not repair because it times func alone | 2026-12-25-signoff-5 |
 | Slew, port-register skew, clock slew | sign-off limits | 12 pins over 0.32 ns at SS (worst 353.8 ps), 1 at FF (320.3 ps); port skew 54.4 ps at SS against 62.5; clock slew 41.6 ps, passes | 2026-12-25-signoff-5 |
@@ -24,8 +24,8 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | 2026-12-25-signoff-5; CI on a clean clone of 3d9dc48 |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on a clean clone of 3d9dc48 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48 |
-| CI | about 20 minutes | 1,362 s to 1,466 s on earlier commits, and 1,405 s on a clean clone of 3d9dc48, every step passing | clean clones with an empty HOME, with other runs on the machine |
-| Scan shift (own) | every chain shifts end to end | see the release run | make scan_shift on the final database of signoff-5 |
+| CI | about 20 minutes | 1,405 s on a clean clone of 3d9dc48 and 1,274 s on 5b8af06, every step passing (1,362 s to 1,466 s on earlier commits) | clean clones with an empty HOME, with other runs on the machine |
+| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the final database of signoff-5 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
@@ -52,7 +52,7 @@ It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only
 
 ## Release
 
-Release 1.0 is made from the commit that first carries this paragraph. Its release run is one `make signoff` in a clean clone of that commit, recorded in runs/ as 2026-12-25-signoff-6, and the block is not signed off unless that run gives SIGNOFF PASS. The commit that follows it records the run's verdict here. The flow of that commit is the flow of signoff-5, so the hand-off views of `make views` come from the database of route-11 and eco-6, which is the best routed database so far.
+Release 1.0 is commit 5b8af06. The block is not signed off. The release run, `make signoff` in a clean clone of that commit (2026-12-25-signoff-6, runs/runs.rst), gave SIGNOFF OPEN: 25 checks pass, and setup (-30.2 ps at SS on 7 endpoints), hold in shift (-11.3 ps on the handshake synchronizers), slew (12 pins at SS) and the proof against the RTL (260 registers) stay open in signoff/pending. `signoff run --release` was not run, because it needs SIGNOFF PASS. The hand-off views of `make views` at that commit are built from the database of route-11 and eco-6, the best routed database so far, and doc/integration.rst gives its figures. They serve trial integration only.
 
 ## Layout of the repository
 
