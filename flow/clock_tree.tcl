@@ -37,6 +37,50 @@ proc tree_span {points} {
   return [list $width $height]
 }
 
+# An upper level can be tiles instead: the loads' box is cut in two along its
+# longer side, at its middle, a given number of times, so that each driver
+# sits at the centre of a tile of equal size and the wires from the level
+# above are of equal length. Cut by count, the labeler's dense registers took
+# three of the four branches below the top, and the fourth ran 106 um to the
+# engines and arrived about 60 ps after the others (run cts-7). Returns each
+# tile's points and centre, empty tiles left out.
+proc tree_tiles {points box cuts} {
+  lassign $box x_min y_min x_max y_max
+  if {![llength $points]} {
+    return {}
+  }
+  if {$cuts == 0} {
+    return [list [list $points [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]]]
+  }
+  if {$x_max - $x_min > $y_max - $y_min} {
+    set middle [expr {($x_min + $x_max) / 2}]
+    set low_box [list $x_min $y_min $middle $y_max]
+    set high_box [list $middle $y_min $x_max $y_max]
+    set axis 0
+  } else {
+    set middle [expr {($y_min + $y_max) / 2}]
+    set low_box [list $x_min $y_min $x_max $middle]
+    set high_box [list $x_min $middle $x_max $y_max]
+    set axis 1
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $axis] < $middle} {
+      lappend low $point
+    } else {
+      lappend high $point
+    }
+  }
+  return [concat [tree_tiles $low $low_box [expr {$cuts - 1}]] [tree_tiles $high $high_box [expr {$cuts - 1}]]]
+}
+
+proc tree_box {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
 # A group is cut while it has more points than the limit or its box's half
 # perimeter is over the span, both in database units.
 proc tree_groups {points limit span} {
@@ -58,20 +102,27 @@ proc tree_place {inst location} {
   $inst setPlacementStatus PLACED
 }
 
-# Each group of the given input pins gets a driver of its own on a new net.
-# Returns the drivers' input pins, not yet connected.
-proc tree_drive {iterms limit span master prefix} {
+# Each group of the given input pins gets a driver of its own on a new net,
+# or each tile when cuts is given. Returns the drivers' input pins, not yet
+# connected.
+proc tree_drive {iterms limit span master prefix {cuts -1}} {
   global tree_index
   set block [ord::get_db_block]
   set points [lmap iterm $iterms {concat [tree_point $iterm] [list $iterm]}]
+  if {$cuts < 0} {
+    set groups [lmap group [tree_groups $points $limit $span] {list $group {}}]
+  } else {
+    set groups [tree_tiles $points [tree_box $points] $cuts]
+  }
   set inputs {}
-  foreach group [tree_groups $points $limit $span] {
+  foreach entry $groups {
+    lassign $entry group centre
     set loads [lmap point $group {lindex $point 2}]
     set inst [odb::dbInst_create $block $master ${prefix}_$tree_index]
     set net [odb::dbNet_create $block ${prefix}_net_$tree_index]
     incr tree_index
     $net setSigType CLOCK
-    tree_place $inst [tree_centre $loads]
+    tree_place $inst [expr {[llength $centre] ? $centre : [tree_centre $loads]}]
     foreach load $loads {
       $load disconnect
       $load connect $net
@@ -111,9 +162,10 @@ proc tree_fits {iterms limit span} {
 # leaf buffers of its own and sits a level higher, and so on. The ungated
 # registers' leaves take a cell of their own, sized to match a gate's delay.
 # A limit written gN asks instead for N drivers at that level, cut by count
-# alone, and no clock gate climbs to such a level.
-# The top driver sits at the centre of its loads and the root buffer beside the
-# root net's driver. Returns the drivers of each level, clock gates included.
+# alone, and tN for N tiles (N a power of two). No clock gate climbs to such a
+# level. The top driver sits at the centre of its loads' box and the root
+# buffer beside the root net's driver. Returns the drivers of each level, clock
+# gates included.
 proc build_clock_tree {root_net levels ungated_cell top_cell root_cell prefix} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -162,11 +214,14 @@ proc build_clock_tree {root_net levels ungated_cell top_cell root_cell prefix} {
       set cell $ungated_cell
     }
     set span [expr {round($span * $dbu)}]
+    set cuts -1
     if {[string match g* $limit]} {
       set limit [expr {int(ceil([llength $elements($level)] / double([string range $limit 1 end])))}]
       set span [expr {1 << 30}]
+    } elseif {[string match t* $limit]} {
+      set cuts [expr {round(log([string range $limit 1 end]) / log(2))}]
     }
-    set inputs [tree_drive $elements($level) $limit $span [$db findMaster $cell] ${prefix}_l$level]
+    set inputs [tree_drive $elements($level) $limit $span [$db findMaster $cell] ${prefix}_l$level $cuts]
     lappend elements([expr {$level + 1}]) {*}$inputs
     dict lappend drivers $level {*}[tree_insts $inputs]
     puts [format "clock tree %s: level %d drives %d loads with %d gates among them, level %d has %d drivers" \
@@ -174,7 +229,7 @@ proc build_clock_tree {root_net levels ungated_cell top_cell root_cell prefix} {
       $level [expr {[llength $elements([expr {$level + 1}])] - ([dict exists $gates $level] ? [dict get $gates $level] : 0)}]]
   }
 
-  set top [tree_drive $elements($depth) [llength $elements($depth)] [expr {1 << 30}] [$db findMaster $top_cell] ${prefix}_top]
+  set top [tree_drive $elements($depth) [llength $elements($depth)] [expr {1 << 30}] [$db findMaster $top_cell] ${prefix}_top 0]
   if {$root_cell ne ""} {
     set top [tree_drive $top 1 [expr {1 << 30}] [$db findMaster $root_cell] ${prefix}_root]
     foreach iterm [$root_net getITerms] {

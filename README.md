@@ -4,7 +4,7 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The design is not signed off. Release 1.0 (5b8af06, run signoff-6) gave SIGNOFF OPEN on the same database as signoff-5, with only setup, hold in shift, slew and the proof against the RTL open. The whole `signoff run` in both modes of signoff-5 was made on the routed, filled GDS of runs route-11 and eco-6, built by `make signoff` in a clean clone at 85ba928 from the RTL frozen at 81f0af7. Routing (no router violation), DRC, LVS, clocks (port-register skew 54.4 ps, clock slew 41.6 ps), equivalence, gate-level simulation, power and IR drop pass. It gave SIGNOFF FAIL, because that commit still listed routing, DRC, LVS and clocks as pending, and sign-off fails a pending row under which nothing fails. Those rows are gone now. Still open: setup at SS in func (-30.2 ps on 7 endpoints), hold in shift on the handshake synchronizers' first stages (-11.3 ps at SS, 2 to 3 endpoints at each corner), slew on 12 pins at SS (worst 353.8 ps) and the proof against the RTL (260 of 19,919 registers). The step that closed routing is the floorplan of f64486a, which moves the ring bank pair from 45% to 68% of the core width, out of the labeler, whose crossing wires the banks had squeezed onto M6 at the north and south edges. Global route on the placement then overflowed twice instead of 1,717 times (place-16), and the flow's global route 569 times instead of 9,136 (grt-13). The own clock check still fails on route-11: 417.4 ps of insertion and 142.7 ps of skew at SS, from one upper branch of the tree that runs 106 um to the engines. A tree with its upper level in four tiles of equal size took the latest arrival from 402.6 to 342.7 ps and the spread from 137.2 to 65.6 ps on placement parasitics (cts-trial-11), and has not yet been through routing. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+The design is not signed off. Release 1.0 (5b8af06, run signoff-6) gave SIGNOFF OPEN on the same database as signoff-5, with only setup, hold in shift, slew and the proof against the RTL open. The whole `signoff run` in both modes of signoff-5 was made on the routed, filled GDS of runs route-11 and eco-6, built by `make signoff` in a clean clone at 85ba928 from the RTL frozen at 81f0af7. Routing (no router violation), DRC, LVS, clocks (port-register skew 54.4 ps, clock slew 41.6 ps), equivalence, gate-level simulation, power and IR drop pass. It gave SIGNOFF FAIL, because that commit still listed routing, DRC, LVS and clocks as pending, and sign-off fails a pending row under which nothing fails. Those rows are gone now. Still open: setup at SS in func (-30.2 ps on 7 endpoints), hold in shift on the handshake synchronizers' first stages (-11.3 ps at SS, 2 to 3 endpoints at each corner), slew on 12 pins at SS (worst 353.8 ps) and the proof against the RTL (260 of 19,919 registers). The step that closed routing is the floorplan of f64486a, which moves the ring bank pair from 45% to 68% of the core width, out of the labeler, whose crossing wires the banks had squeezed onto M6 at the north and south edges. Global route on the placement then overflowed twice instead of 1,717 times (place-16), and the flow's global route 569 times instead of 9,136 (grt-13). The own clock check still fails on the database of eco-6: 417.4 ps of insertion and 142.7 ps of skew at SS, from one upper branch of the tree that runs 106 um to the engines. A tree with its upper level in four tiles of equal size gave 362.5 ps of insertion and 82.0 ps of skew at SS after routing, with every schedule group met and TT and FF passing (route-12, no eco stage). It is in the flow again since the commit after the release records, so the flow at the tip is no longer the release's, and no whole run has used it yet. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
 The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
@@ -24,7 +24,7 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | 2026-12-25-signoff-5; CI on a clean clone of 3d9dc48 |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on a clean clone of 3d9dc48 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48 |
-| CI | about 20 minutes | 1,405 s on a clean clone of 3d9dc48 and 1,274 s on 5b8af06, every step passing (1,362 s to 1,466 s on earlier commits) | clean clones with an empty HOME, with other runs on the machine |
+| CI | about 20 minutes | 1,405 s, 1,274 s and 1,178 s on clean clones of 3d9dc48, 5b8af06 and d94d9d2, every step passing (1,362 s to 1,466 s on earlier commits) | clean clones with an empty HOME, with other runs on the machine |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the final database of signoff-5 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
@@ -33,8 +33,8 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Placed instances | about 50,000 (estimate) | 130,201 after placement, 142,673 after the eco stage | 2026-12-25-place-16, -eco-6 |
 | Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51 | 2026-12-25-place-16 (make signoff of 85ba928) |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,241 or 1,242 flip-flops (19,864) | make check_floorplan in the make signoff of 85ba928 (place-16) |
-| core_clk insertion delay | at most 350 ps | 417.4 ps at SS, 343.8 ps at TT, 307.2 ps at FF; the tiled upper level of cts-trial-11 reached 342.7 ps at SS on placement parasitics, not yet routed | make check_clock on the final database of signoff-5; cts-trial-11 |
-| Skew outside the schedule | at most 80 ps | 142.7 ps at SS, 128.8 ps at TT, 123.5 ps at FF; 65.6 ps of spread at SS on placement parasitics with the tiled upper level | make check_clock on the final database of signoff-5; cts-trial-11 |
+| core_clk insertion delay | at most 350 ps | 417.4 ps at SS, 343.8 ps at TT, 307.2 ps at FF; with the tiled upper level 362.5, 294.9 and 260.5 ps after routing | make check_clock on the final database of signoff-5; on route-12 |
+| Skew outside the schedule | at most 80 ps | 142.7 ps at SS, 128.8 ps at TT, 123.5 ps at FF; with the tiled upper level 82.0, 75.7 and 73.8 ps after routing | make check_clock on the final database of signoff-5; on route-12 |
 | Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; table and lbuf within 20 ps; cmap misses at SS (-50.6 ps) and ring at SS and FF (+14.6 and +29.7 ps at bank 1) | make check_clock on the final database of signoff-5 |
 | Hold buffers | under 8% of standard-cell area | 3.41% (9,416 buffers) | make check_cells on the final database of signoff-5 |
 | SLVT share of cells | at most 35% | 3.24% (4,478 of 138,138 cells) | make check_cells on the final database of signoff-5 |
