@@ -85,9 +85,12 @@ route: repair
 # sooner when no violation is left.
 ECO_THREADS ?= 6
 ECO_ROUTE_ITERATIONS ?= 20
+# ECO_ROUNDS caps the rounds of repair and routing. A round after the first
+# runs only while the one before left a miss.
+ECO_ROUNDS ?= 2
 eco: route
-	$(call stage,eco,flow/config.tcl flow/eco.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/eco.sh $(BUILD)/route.stamp,$(BUILD)/eco.odb,$(OPENROAD_BIN) -version; echo $(ECO_THREADS) $(ECO_ROUTE_ITERATIONS),\
-	  ECO_LOG=$(BUILD)/logs/eco.log ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) bash scripts/eco.sh env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD_BIN) -no_init -exit -threads $(ECO_THREADS))
+	$(call stage,eco,flow/config.tcl flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/eco.sh $(BUILD)/route.stamp,$(BUILD)/eco.odb,$(OPENROAD_BIN) -version; echo $(ECO_THREADS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUNDS),\
+	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) bash scripts/eco.sh env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD_BIN) -no_init -exit -threads $(ECO_THREADS))
 
 finish: eco
 	$(call stage,finish,flow/config.tcl flow/finish.tcl constraints/func.sdc $(BUILD)/eco.stamp,$(BUILD)/final.odb,$(OPENROAD_BIN) -version,\

@@ -1,6 +1,8 @@
 source flow/config.tcl
 
-read_db $build/route.odb
+set round $::env(ECO_ROUND)
+set input $::env(ECO_INPUT)
+read_db $input.odb
 source $platform/liberty_suppressions.tcl
 define_corners {*}$repair_corners
 foreach corner $repair_corners {
@@ -28,7 +30,7 @@ foreach {layers adjustment} $grt_adjustments {
 # stopped on them with RSZ-0074.
 estimate_parasitics -placement
 foreach corner $repair_corners {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $input.spef
 }
 
 proc report_state {stage} {
@@ -36,12 +38,12 @@ proc report_state {stage} {
   set scenes [sta::scenes]
   foreach name $scenes {
     report_checks -scenes $name -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_${stage}_setup_$name.rpt
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco${round}_${stage}_setup_$name.rpt
     report_checks -scenes $name -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_${stage}_hold_$name.rpt
+      -fields {slew cap input_pins fanout} -digits 1 > $reports/eco${round}_${stage}_hold_$name.rpt
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${stage}_electrical.rpt
-  set stream [open $reports/eco_summary.txt a]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco${round}_${stage}_electrical.rpt
+  set stream [open $reports/eco${round}_summary.txt a]
   foreach name $scenes {
     set scene [sta::find_scene $name]
     puts $stream [format "%s %s worst setup slack %.1f ps, hold slack %.1f ps" $stage $name \
@@ -55,7 +57,7 @@ proc report_state {stage} {
   close $stream
 }
 
-file delete $reports/eco_summary.txt
+file delete $reports/eco${round}_summary.txt
 report_state before
 
 # placement and connections before repair
@@ -84,6 +86,38 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# hold in shift
+# The buffers that flow/eco_shift.tcl found for the shift hold misses go in
+# ahead of the func repairs, which then see them. A path with less func setup
+# slack at SS than shift_hold_setup_room is left with its miss.
+set stream [open $::env(ECO_SHIFT_HOLD)]
+set shift_buffers 0
+foreach line [split [string trim [read $stream]] \n] {
+  if {[string match #* $line] || $line eq ""} continue
+  if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]]} {
+    error "eco: unparsed line in $::env(ECO_SHIFT_HOLD): $line"
+  }
+  lassign $line name count
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "eco: shift hold endpoint $name not found"
+  }
+  set paths [find_timing_paths -to $pin -path_delay max -scenes SS]
+  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+  if {$slack < $shift_hold_setup_room} {
+    puts [format "eco: shift hold endpoint %s left, func setup slack %.1f ps" $name $slack]
+    continue
+  }
+  for {set i 1} {$i <= $count} {incr i} {
+    incr shift_buffers
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -buffer_name ${hold_buffer_prefix}_shift${round}_$shift_buffers -net_name ${hold_buffer_prefix}_shift${round}_net_$shift_buffers
+  }
+  puts [format "eco: shift hold endpoint %s, %d buffers, func setup slack %.1f ps before" $name $count $slack]
+}
+close $stream
+puts "eco: $shift_buffers buffers for hold in shift"
 
 # slew and capacitance
 # Scan is released for this step only, so that the shift clock's nets are
@@ -124,17 +158,6 @@ puts [format "eco: hold buffers %.1f of %.1f um2, room for %d more" $hold_area $
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {100.0 * $hold_count / [llength [$block getInsts]]}] -verbose} message]} {
   puts "hold repair stopped: $message"
 }
-
-# hold in shift
-# Hold in shift is left unrepaired. Its misses end at the register-port request
-# synchronizers and the csr_rdata outputs, which func bounds only by the
-# 1,250 ps crossing limit and the 4.5 ns port budget, so buffers there would
-# cost func setup nothing. But this openroad can't hold both modes in one
-# session. The sign-off SDC helper refuses shift's referenced input delays on
-# ports that func already delays. With its table cleared, the func scenes lost
-# their constraints, and the parasitics estimator aborted on a scene defined
-# after its first estimate. A repair in a shift-only session would see no func
-# check at all.
 
 # legalize what changed
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -195,7 +218,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets changed, $unwired wires removed"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
+  -congestion_report_file $reports/eco${round}_congestion.rpt
 
 # detailed route
 # A cell that lands where no access point is left stops the router with
@@ -206,7 +229,7 @@ global_route -end_incremental -allow_congestion \
 set route_iterations $::env(ECO_ROUTE_ITERATIONS)
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $reports/eco_drc.rpt \
+  detailed_route -output_drc $reports/eco${round}_drc.rpt \
     -droute_end_iter [expr {$route_iterations - 1}] -drc_report_iter_step 10 -verbose 1
 } message]
 set output [utl::teeStringEnd]
@@ -237,7 +260,7 @@ foreach corner $repair_corners {
   read_spef -corner $corner $build/eco.spef
 }
 report_state after
-set stream [open $reports/eco_summary.txt a]
+set stream [open $reports/eco${round}_summary.txt a]
 puts $stream "after router violations $violations"
 close $stream
 puts "eco: reports written"

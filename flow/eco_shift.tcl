@@ -1,0 +1,93 @@
+source flow/config.tcl
+
+# In shift scan_clk clocks both sides of the register-port handshakes, so the
+# first stages of their synchronizers get hold checks across two trees. The
+# ECO session can't time shift beside func: the sign-off SDC helper refuses
+# shift's referenced input delays on ports that func already delays, and with
+# its table cleared the func scenes lost their constraints. So this session
+# buffers the shift misses on its own and lists how many buffers each needed.
+# Shift has no generated clock, whose latency would mix corners, so the three
+# corners share the session.
+
+set corners {SS TT FF}
+set margin $shift_hold_margin
+set max_buffers 6
+set result $::env(ECO_SHIFT_HOLD)
+file delete $result
+
+set input $::env(ECO_INPUT)
+read_db $input.odb
+source $platform/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [corner_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+# The placement estimate serves only the nets that the buffers make, as in
+# the ECO session; every other net keeps its extracted parasitics.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $input.spef
+}
+
+# hold endpoints under the margin, at any corner
+proc short_ends {margin} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $margin] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      puts "eco_shift: output $name misses hold by [format %.1f [get_property $end slack]] ps; no buffer is put at a port"
+      continue
+    }
+    dict set pins $name [get_property $end slack]
+  }
+  return $pins
+}
+
+# Only endpoints that miss are taken, and each is buffered until it clears the
+# margin. The scan inputs that pass by less than the margin are left alone,
+# since sign-off passed them on the routes of run signoff-6.
+set counts [dict create]
+set missing [short_ends 0]
+dict for {pin slack} $missing {
+  puts [format "eco_shift: %s hold slack %.1f ps before" $pin $slack]
+  dict set counts $pin 0
+}
+set inserted 0
+for {set round 1} {$round <= $max_buffers} {incr round} {
+  set short [dict filter [short_ends $margin] script {pin slack} {dict exists $counts $pin}]
+  if {![dict size $short]} break
+  dict for {pin slack} $short {
+    dict incr counts $pin
+    incr inserted
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] \
+      -buffer_name ${hold_buffer_prefix}_shift_trial_$inserted -net_name ${hold_buffer_prefix}_shift_trial_net_$inserted
+  }
+}
+set left [dict filter [short_ends $margin] script {pin slack} {dict exists $counts $pin}]
+dict for {pin slack} $left {
+  puts [format "eco_shift: %s still at %.1f ps after %d buffers" $pin $slack $max_buffers]
+}
+dict for {pin count} $counts {
+  set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min] 0]
+  puts [format "eco_shift: %s hold slack %.1f ps after %d buffers" $pin [get_property $path slack] $count]
+}
+
+set stream [open $result w]
+puts $stream "# written by flow/eco_shift.tcl: shift hold endpoints that miss on [file tail $input].odb, and the buffers ($buffer_cell) that each needed for $margin ps"
+dict for {pin count} $counts {
+  puts $stream "$pin $count"
+}
+close $stream
+puts "eco_shift: [dict size $counts] endpoints, [dict size $left] left under the margin"
+if {[dict size $left]} {
+  exit 1
+}
