@@ -157,14 +157,6 @@ set route_setup_margin 10
 set route_hold_margin 10
 set route_setup_iterations 500
 
-# hold in shift, mended in the ECO stage, in ps
-# The margin covers the difference between the placement estimate of the new
-# buffers' nets and their routes. A buffer goes only where the path's func
-# setup slack at SS is at least the room: the endpoints of run signoff-6 are
-# handshake synchronizers, which func bounds by the 1,250 ps crossing limit.
-set shift_hold_margin 10
-set shift_hold_setup_room 200
-
 # macro clock schedule
 # Offsets are in ps against the mean register arrival of core_clk, negative when
 # early. An early macro clock gives its read paths and the hold checks of its inputs

@@ -90,7 +90,9 @@ global_route -start_incremental
 # hold in shift
 # The buffers that flow/eco_shift.tcl found for the shift hold misses go in
 # ahead of the func repairs, which then see them. A path with less func setup
-# slack at SS than shift_hold_setup_room is left with its miss.
+# slack at SS than the room is left with its miss. The misses of route-12 end
+# at handshake synchronizers, which func bounds by the 1,250 ps crossing limit.
+set shift_hold_setup_room 200
 set stream [open $::env(ECO_SHIFT_HOLD)]
 set shift_buffers 0
 foreach line [split [string trim [read $stream]] \n] {

@@ -10,7 +10,8 @@ source flow/config.tcl
 # corners share the session.
 
 set corners {SS TT FF}
-set margin $shift_hold_margin
+# The margin covers the new buffers' routes, which this session only estimates.
+set margin 10
 set max_buffers 6
 set result $::env(ECO_SHIFT_HOLD)
 file delete $result
