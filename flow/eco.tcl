@@ -34,7 +34,7 @@ foreach corner $repair_corners {
 }
 
 proc report_state {stage} {
-  global reports
+  global reports round
   set scenes [sta::scenes]
   foreach name $scenes {
     report_checks -scenes $name -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \

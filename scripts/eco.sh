@@ -25,7 +25,8 @@ clean() {
   awk '
     /^after (SS|FF) worst setup slack/ { found++; if ($6 + 0 < 0 || $10 + 0 < 0) bad = 1 }
     /^after slew violators/ { found++; if ($4 + 0 != 0 || $7 + 0 != 0) bad = 1 }
-    END { exit (found == 3 && !bad) ? 0 : 1 }
+    /^after router violations/ { found++; if ($4 + 0 != 0) bad = 1 }
+    END { exit (found == 4 && !bad) ? 0 : 1 }
   ' "$summary"
 }
 
