@@ -43,7 +43,15 @@ setattr -set keep 1 t:$*dff*
 # u_segments.segment_last, which has no reset, gives its unused code another
 # meaning, and the proof against the RTL cannot pair the two encodings.
 synth -flatten -top $top -run :fine -nofsm
-synth -top $top -run fine: -noabc
+# The fine passes of synth run here without -full. Its opt_expr -mux_undef
+# replaces an undefined mux input by the other input (holder 0's fields in
+# u_window, which the RTL never writes), and the proof against the RTL then
+# finds 254 of the labeler's registers changed (run rtl-4).
+opt -fast -mux_bool -fine
+memory_map
+opt -mux_bool -fine
+techmap
+opt -fast
 
 # registers are named after the signal they drive
 yosys rename -wire
