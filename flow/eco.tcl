@@ -128,6 +128,65 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# slow loads of detoured nets
+# repair_design judges a net by its own estimate and leaves loads that a long
+# detour on the lower layers makes slow (net19873 of eco-7: 58.8 fF and
+# 8.4 kohm extracted, 430 ps at nine loads, unchanged by repair_design or by a
+# larger driver). Such loads get a buffer of their own, halfway between their
+# driver and their centre, which splits the wire's RC.
+set slew_buffer BUFx4f_ASAP7_75t_[lindex $flavours 0]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc pin_point {pin} {
+  global block dbu
+  set iterm [$block findITerm [get_full_name $pin]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+set slew_report $reports/eco${round}_slew_loads.rpt
+report_check_types -max_slew -violators > $slew_report
+set stream [open $slew_report]
+set slow_loads [dict create]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line match name]} {
+    error "eco: unparsed line in $slew_report: $line"
+  }
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  dict lappend slow_loads [get_full_name $net] $pin
+}
+close $stream
+set slew_buffers 0
+dict for {name pins} $slow_loads {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "eco: net $name has no single driver, its slow loads stay"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_point $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [pin_point $driver] driver_x driver_y
+  set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0}]
+  set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0}]
+  incr slew_buffers
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name slew${round}_$slew_buffers -net_name slew${round}_net_$slew_buffers
+  puts [format "eco: %d slow loads of %s buffered at %.1f %.1f" [llength $pins] $name $x $y]
+}
+puts "eco: $slew_buffers buffers for slow loads"
+
 # setup at SS
 # Sizing is tried ahead of new buffers, since a resized cell stays where it is
 # and keeps most of its routing. A changed net loses its extracted parasitics
@@ -139,7 +198,6 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -max_iterations 100 \
 # hold at FF and SS
 # The hold buffers of the earlier stages count against the same share of the
 # cell area, so the count left is worked out from the database.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set cell_area 0.0
 set hold_area 0.0
 set hold_master [[ord::get_db] findMaster $buffer_cell]
