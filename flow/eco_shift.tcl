@@ -27,6 +27,12 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
+# A clock gate whose SE is held at 1 passes no clock edge in this STA, which
+# left the gated registers untimed here, while sign-off timed them and found 34
+# misses at FF into u_cdc.u_config.config_latest (signoff-7). scan_en is left
+# free instead, so that the gates pass the clock and both the scan and the
+# data inputs of the scan flip-flops are timed, as sign-off times them.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
