@@ -59,13 +59,18 @@ proc short_ends {margin} {
   return $pins
 }
 
-# Only endpoints that miss are taken, and each is buffered until it clears the
-# margin. The scan inputs that pass by less than the margin are left alone,
-# since sign-off passed them on the routes of run signoff-6.
+# Data endpoints under 5 ps are taken as well as misses, and each is buffered
+# until it clears the margin. On release 1.2 this session timed shift hold as
+# sign-off did, to 0.001 ps, but the repairs and routes after it took up to
+# 3.4 ps off an endpoint, so 5 ps keeps what it leaves above zero at sign-off
+# (transfer_set[45] into config_latest[45] was left at +0.02 ps, run shift-1).
+# The scan inputs that pass by less than the margin are left alone, since
+# sign-off passed them on the routes of run signoff-6.
+set take_margin 5
 set counts [dict create]
-set missing [short_ends 0]
-dict for {pin slack} $missing {
-  puts [format "eco_shift: %s hold slack %.1f ps before" $pin $slack]
+set taken [dict filter [short_ends $take_margin] script {pin slack} {expr {$slack < 0 || ![string match */SI $pin]}}]
+dict for {pin slack} $taken {
+  puts [format "eco_shift: %s hold slack %.2f ps before" $pin $slack]
   dict set counts $pin 0
 }
 set inserted 0
@@ -89,7 +94,7 @@ dict for {pin count} $counts {
 }
 
 set stream [open $result w]
-puts $stream "# written by flow/eco_shift.tcl: shift hold endpoints that miss on [file tail $input].odb, and the buffers ($buffer_cell) that each needed for $margin ps"
+puts $stream "# written by flow/eco_shift.tcl: shift hold endpoints under $take_margin ps on [file tail $input].odb, and the buffers ($buffer_cell) that each needed for $margin ps"
 dict for {pin count} $counts {
   puts $stream "$pin $count"
 }
