@@ -61,7 +61,7 @@ proc short_ends {margin} {
 
 # Data endpoints under 5 ps are taken as well as misses, and each is buffered
 # until it clears the margin. On release 1.2 this session timed shift hold as
-# sign-off did, to 0.001 ps, but the repairs and routes after it took up to
+# sign-off did, to 0.01 ps, but the repairs and routes after it took up to
 # 3.4 ps off an endpoint, so 5 ps keeps what it leaves above zero at sign-off
 # (transfer_set[45] into config_latest[45] was left at +0.02 ps, run shift-1).
 # The scan inputs that pass by less than the margin are left alone, since
