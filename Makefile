@@ -87,8 +87,10 @@ route: repair
 ECO_THREADS ?= 4
 ECO_ROUTE_ITERATIONS ?= 20
 # ECO_ROUNDS caps the rounds of repair and routing. A round after the first
-# runs only while the one before left a miss.
-ECO_ROUNDS ?= 2
+# runs only while the one before left a miss. The third is for a tree that
+# gives the labeler's pending_any paths less useful skew, where repair on
+# global-route parasitics stopped at -41.3 ps against -0.8 ps (repair-9).
+ECO_ROUNDS ?= 3
 eco: route
 	$(call stage,eco,flow/config.tcl flow/eco.tcl flow/eco_shift.tcl flow/extract.tcl constraints/func.sdc constraints/shift.sdc scripts/eco.sh $(BUILD)/route.stamp,$(BUILD)/eco.odb,$(OPENROAD_BIN) -version; echo $(ECO_THREADS) $(ECO_ROUTE_ITERATIONS) $(ECO_ROUNDS),\
 	  ECO_ROUNDS=$(ECO_ROUNDS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_THREADS=$(ECO_THREADS) bash scripts/eco.sh $(OPENROAD_BIN))

@@ -11,7 +11,7 @@
 # the reports after it were written.
 build=build/flow
 reports=$build/reports
-rounds=${ECO_ROUNDS:-2}
+rounds=${ECO_ROUNDS:-3}
 openroad=$1
 if [ -z "$openroad" ] || [ -z "$ECO_THREADS" ]; then
   echo "eco: usage: ECO_THREADS=n scripts/eco.sh OPENROAD"
