@@ -141,7 +141,7 @@ A beat's decision is applied to the label graph one cycle later. Every reader of
 
 A merge rewrites every parent that points to an absorbed root, and the pixel counts of the merged droplets are added in the decision, so the overflow test of the next segment always sees the merged droplet. A beat meets at most three live droplets, so it absorbs at most two roots and closes or marks at most three. The left pixel of a segment that continues from the previous beat has already joined the two pixels above the segment's first column, so at most two further runs above can be new to the beat.
 
-New labels alternate between the even and odd free sets. Each parity keeps four free labels in registers: the decision takes up to two from the front, and the pool drops them and refills from the lowest free labels one cycle later. A label held by the row above is released when the last word of that row has been looked up, three beats before the row ends, so that the labels of a row of single pixels are free for the row after next.
+A new label takes the parity other than that of the root that the row used last, whether that root was new or was joined, and the other parity when none of that one is free. Neighbouring droplets along a row then lie in different table banks, so that a later merge of two of them reads both banks in one cycle, and a droplet that starts beside a run that has just joined another droplet does not share that droplet's bank. Each parity keeps four free labels in registers: the decision takes up to two from the front, and the pool drops them and refills from the lowest free labels one cycle later. A label held by the row above is released when the last word of that row has been looked up, three beats before the row ends, so that the labels of a row of single pixels are free for the row after next.
 
 When no label is free, or the table queue has no room for all of a beat's operations, the beat's segments are dropped: their pixels are stored as dropped in the label buffer, their word is flagged dense, and each droplet that they touch, or that later touches them, becomes dense.
 
@@ -161,6 +161,8 @@ max column  8     Rightmost column
 =========== ===== ================================================
 
 A droplet holds at most 16 pixels of 16 bits, so the charge never passes 20 bits and needs no saturation. Every update is commutative, so entries are changed by read-modify-write operations that may run in any order: adding a segment to its root, adding an absorbed root's entry into the survivor's, and reading a closing root's entry out. One in-order queue of 16 operations issues up to two a cycle when they use different banks. A move across banks takes both banks for one cycle. A move within one bank reads its source in a first cycle, in which nothing else issues, and updates the target in a second. A label's first operation after it is allocated ignores the old entry, so no clearing write is needed.
+
+One bank updates a root at most once a cycle, but a root can gain three operations in two beats: a segment in one beat, then a segment that joins it to a neighbour and the move of that neighbour in the next. Droplets that do this every 8 columns along a row would need three cycles of one bank for every two beats. An addition is therefore folded into the operation pushed last when that one is an addition to the same label and at least three operations are queued, so that it cannot issue in the same cycle. The fold combines the two entries as the table would and keeps the older operation's place and its first-operation mark, which gives the same entry because the combine is commutative and associative. Each such droplet then needs one cycle for its folded additions and one for the move, which crosses banks because of the parity rule above. The fold works on a copy of the last pushed entry with a combine of its own, so the table loop is unchanged, and each queue entry holds an addition as a full 64-bit entry rather than as the segment's record.
 
 The queue's room is counted from registers, and the operations that issue in the same cycle are added only at the end of the admission test. A beat is admitted when its operations (one per segment and one per absorbed root) fit. Closes are pushed first while three places stay free for the beat, and take any free place while a parity has fewer than two free labels, because only closes return labels. This keeps labels coming back while merges hold the queue full, and it costs the beats of that time their room, so joining runs can be dropped (see the interface document, section Counts).
 

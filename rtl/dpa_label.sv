@@ -341,7 +341,7 @@ module dpa_label
   logic        issue_capture [2];
   logic        issue_close [2];
   logic [6:0]  issue_label [2];
-  logic [48:0] issue_aux [2];
+  logic [63:0] issue_aux [2];
 
   dpa_label_queue u_queue (
     .clk           (clk),

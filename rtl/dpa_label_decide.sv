@@ -90,6 +90,7 @@ module dpa_label_decide (
   logic       dense_neighbour [2];
   logic [4:0] dense_bits;
   logic [4:0] taint_bits;
+  logic [4:0] parity_bits;
   logic [4:0] old;
   logic [4:0] age_one;
   logic [4:0] age_two;
@@ -106,6 +107,7 @@ module dpa_label_decide (
     for (int e = 0; e < 5; e++) begin
       dense_bits[e] = entry_dense[e];
       taint_bits[e] = entry_taint[e];
+      parity_bits[e] = entry_root[e][0];
     end
     for (int e = 0; e < 5; e++) begin
       live[e] = entry_live[e];
@@ -224,8 +226,12 @@ module dpa_label_decide (
                                 || (pops != 2'd0 && {2'b00, need} <= room + 5'd1)
                                 || (pops == 2'd2 && {2'b00, need} <= room + 5'd2));
 
-  // labels alternate in parity along the row
+  // A new label takes the other parity than the root used last along the row, new or
+  // joined, so that neighbouring droplets sit in different table banks and a later
+  // merge of two of them reads both banks at once.
   logic have_label;
+  logic joined_parity1;
+  logic after1;
   logic parity1;
   logic take1;
   logic drop1;
@@ -234,6 +240,8 @@ module dpa_label_decide (
 
   assign have_label = free_first[0] || free_first[1];
   assign parity1 = free_first[!last_parity] ? !last_parity : last_parity;
+  assign joined_parity1 = |(first_of(alive[0]) & parity_bits);
+  assign after1 = (segment_valid[0] && any1) ? !joined_parity1 : !last_parity;
   assign take1 = (fresh1 || cut1) && admit && have_label;
   assign drop1 = segment_valid[0] && !(admit && (join1 || have_label));
   assign merged1 = join1 && admit;
@@ -269,7 +277,7 @@ module dpa_label_decide (
       second2 = !free_first[!parity1];
     end else begin
       have2 = have_label;
-      parity2 = parity1;
+      parity2 = free_first[after1] ? after1 : !after1;
       second2 = 1'b0;
     end
   end
@@ -359,7 +367,16 @@ module dpa_label_decide (
       target_dense[1] = dense_neighbour[1] || |(alive[1] & dense_bits) || (drop1 && overlap);
     end
 
-    next_parity = take2 ? parity2 : take1 ? parity1 : last_parity;
+    if (take2)
+      next_parity = parity2;
+    else if (merged2)
+      next_parity = root2[0];
+    else if (take1)
+      next_parity = parity1;
+    else if (merged1)
+      next_parity = root1[0];
+    else
+      next_parity = last_parity;
   end
 
   // outcome of each segment for the droplets that it touches

@@ -1,4 +1,6 @@
-module dpa_label_queue (
+module dpa_label_queue
+  import dpa_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -28,11 +30,12 @@ module dpa_label_queue (
   output logic        issue_capture [2],
   output logic        issue_close [2],
   output logic [6:0]  issue_label [2],
-  output logic [48:0] issue_aux [2]
+  output logic [63:0] issue_aux [2]
 );
 
   localparam int DEPTH = 16;
   localparam int SLOTS = 6;
+  localparam int WIDTH = 74;
 
   localparam logic [1:0] KIND_ADD = 2'd0;
   localparam logic [1:0] KIND_MOVE = 2'd1;
@@ -43,8 +46,9 @@ module dpa_label_queue (
   localparam logic [1:0] OTHER_HELD = 2'd2;
 
   // operations of the last beat, pushed together with the closes picked meanwhile
-  logic        push_valid [SLOTS];
-  logic [58:0] push_entry [SLOTS];
+  logic             push_valid [SLOTS];
+  logic [WIDTH-1:0] push_entry [SLOTS];
+  logic [56:0]      add_held [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,19 +62,50 @@ module dpa_label_queue (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++)
-      push_entry[s] <= {KIND_ADD, add_fresh[s], add_label[s], add_record[s]};
+      add_held[s] <= {add_fresh[s], add_label[s], add_record[s]};
   end
 
   // moves and closes come from registers of the label graph
   always_comb begin
+    for (int s = 0; s < 2; s++)
+      push_entry[s] = {KIND_ADD, add_held[s][56:49], entry_expand(add_held[s][48:0])};
     for (int s = 0; s < 2; s++) begin
       push_valid[2 + s] = move_valid[s];
-      push_entry[2 + s] = {KIND_MOVE, 1'b0, move_target[s], 42'd0, move_source[s]};
+      push_entry[2 + s] = {KIND_MOVE, 1'b0, move_target[s], 57'd0, move_source[s]};
     end
     for (int p = 0; p < 2; p++) begin
       push_valid[4 + p] = close_valid[p];
-      push_entry[4 + p] = {KIND_CLOSE, 1'b0, close_label[p], 29'd0, close_meta[p]};
+      push_entry[4 + p] = {KIND_CLOSE, 1'b0, close_label[p], 44'd0, close_meta[p]};
     end
+  end
+
+  // in-order ring of operations, with one-hot pointers
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0] head;
+  logic [DEPTH-1:0] tail;
+  logic [4:0]       used;
+  logic [DEPTH-1:0] second_head;
+  logic [DEPTH-1:0] last_tail;
+  logic [DEPTH-1:0] slot_at [SLOTS];
+
+  // An addition is folded into the operation pushed last when that one adds to the same
+  // label and cannot issue this cycle, which three queued operations ensure. A root that
+  // takes two segments and a move in two beats then needs two cycles of its bank, not three.
+  logic        last_add;
+  logic [6:0]  last_label;
+  logic [63:0] last_data;
+  logic        fold_slot;
+  logic        fold;
+  logic [63:0] folded;
+  logic        kept [SLOTS];
+
+  always_comb begin
+    fold_slot = !push_valid[0];
+    fold = push_valid[fold_slot] && !push_entry[fold_slot][71] && last_add
+           && push_entry[fold_slot][70:64] == last_label && used >= 5'd3;
+    folded = entry_combine(last_data, push_entry[fold_slot][63:0]);
+    for (int j = 0; j < SLOTS; j++)
+      kept[j] = push_valid[j] && !(fold && j == int'(fold_slot));
   end
 
   logic [3:0] place [SLOTS];
@@ -80,17 +115,9 @@ module dpa_label_queue (
     pushes = 4'd0;
     for (int j = 0; j < SLOTS; j++) begin
       place[j] = pushes;
-      pushes = pushes + {3'd0, push_valid[j]};
+      pushes = pushes + {3'd0, kept[j]};
     end
   end
-
-  // in-order ring of operations, with one-hot pointers
-  logic [58:0]      entry [DEPTH];
-  logic [DEPTH-1:0] head;
-  logic [DEPTH-1:0] tail;
-  logic [4:0]       used;
-  logic [DEPTH-1:0] second_head;
-  logic [DEPTH-1:0] slot_at [SLOTS];
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] value, input logic [3:0] step);
     return (value << step) | (value >> (5'd16 - {1'b0, step}));
@@ -98,23 +125,47 @@ module dpa_label_queue (
 
   always_comb begin
     second_head = rotate(head, 4'd1);
+    last_tail = rotate(tail, 4'd15);
     for (int j = 0; j < SLOTS; j++)
-      slot_at[j] = push_valid[j] ? rotate(tail, place[j]) : '0;
+      slot_at[j] = kept[j] ? rotate(tail, place[j]) : '0;
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [58:0] value;
-      logic        load;
+      logic [WIDTH-1:0] value;
+      logic             load;
       value = '0;
       load = 1'b0;
       for (int j = 0; j < SLOTS; j++) begin
-        value = value | ({59{slot_at[j][i]}} & push_entry[j]);
+        value = value | ({WIDTH{slot_at[j][i]}} & push_entry[j]);
         load = load | slot_at[j][i];
       end
       if (load)
         entry[i] <= value;
+      else if (fold && last_tail[i])
+        entry[i][63:0] <= folded;
     end
+  end
+
+  // copy of the entry pushed last
+  always_ff @(posedge clk) begin
+    if (fold)
+      last_data <= folded;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (kept[j]) begin
+        last_label <= push_entry[j][70:64];
+        last_data <= push_entry[j][63:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      last_add <= 1'b0;
+    else
+      for (int j = 0; j < SLOTS; j++)
+        if (kept[j])
+          last_add <= push_entry[j][73:72] == KIND_ADD;
   end
 
   always_ff @(posedge clk) begin
@@ -150,8 +201,8 @@ module dpa_label_queue (
   end
 
   // issue the head, with the next entry when it uses the other bank
-  logic [58:0] first;
-  logic [58:0] second;
+  logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] second;
   logic [1:0]  first_kind;
   logic [1:0]  second_kind;
   logic [6:0]  first_label;
@@ -165,14 +216,14 @@ module dpa_label_queue (
     first = '0;
     second = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      first = first | ({59{head[i]}} & entry[i]);
-      second = second | ({59{second_head[i]}} & entry[i]);
+      first = first | ({WIDTH{head[i]}} & entry[i]);
+      second = second | ({WIDTH{second_head[i]}} & entry[i]);
     end
   end
-  assign first_kind = first[58:57];
-  assign second_kind = second[58:57];
-  assign first_fresh = first[56];
-  assign first_label = first[55:49];
+  assign first_kind = first[73:72];
+  assign second_kind = second[73:72];
+  assign first_fresh = first[71];
+  assign first_label = first[70:64];
   assign first_source = first[6:0];
 
   always_comb begin
@@ -185,7 +236,7 @@ module dpa_label_queue (
       issue_capture[b] = 1'b0;
       issue_close[b] = 1'b0;
       issue_label[b] = first_label;
-      issue_aux[b] = first[48:0];
+      issue_aux[b] = first[63:0];
     end
     pops = 2'd0;
     busy = 2'b00;
@@ -239,14 +290,14 @@ module dpa_label_queue (
         end
       endcase
 
-      if (used >= 5'd2 && second_kind != KIND_MOVE && !busy[second[49]]) begin
-        issue_valid[second[49]] = 1'b1;
-        issue_read[second[49]] = second_kind == KIND_CLOSE || !second[56];
-        issue_write[second[49]] = second_kind == KIND_ADD;
-        issue_fresh[second[49]] = second_kind == KIND_ADD && second[56];
-        issue_close[second[49]] = second_kind == KIND_CLOSE;
-        issue_label[second[49]] = second[55:49];
-        issue_aux[second[49]] = second[48:0];
+      if (used >= 5'd2 && second_kind != KIND_MOVE && !busy[second[64]]) begin
+        issue_valid[second[64]] = 1'b1;
+        issue_read[second[64]] = second_kind == KIND_CLOSE || !second[71];
+        issue_write[second[64]] = second_kind == KIND_ADD;
+        issue_fresh[second[64]] = second_kind == KIND_ADD && second[71];
+        issue_close[second[64]] = second_kind == KIND_CLOSE;
+        issue_label[second[64]] = second[70:64];
+        issue_aux[second[64]] = second[63:0];
         pops = 2'd2;
       end
     end

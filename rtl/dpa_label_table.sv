@@ -12,7 +12,7 @@ module dpa_label_table
   input  logic          issue_capture [2],
   input  logic          issue_close [2],
   input  logic [6:0]    issue_label [2],
-  input  logic [48:0]   issue_aux [2],
+  input  logic [63:0]   issue_aux [2],
 
   output logic          read_enable [2],
   output logic [6:0]    read_address [2],
@@ -25,57 +25,6 @@ module dpa_label_table
   output close_record_t close_record [2]
 );
 
-  // prefix adder and comparators keep the combine at a few levels
-  function automatic logic [19:0] add(input logic [19:0] left, input logic [19:0] right);
-    logic [19:0] generate_bits;
-    logic [19:0] propagate_bits;
-    generate_bits = left & right;
-    propagate_bits = left ^ right;
-    for (int step = 1; step < 20; step = step * 2) begin
-      generate_bits = generate_bits | (propagate_bits & (generate_bits << step));
-      propagate_bits = propagate_bits & (propagate_bits << step);
-    end
-    return (left ^ right) ^ {generate_bits[18:0], 1'b0};
-  endfunction
-
-  function automatic logic greater(input logic [15:0] left, input logic [15:0] right);
-    logic [15:0] above;
-    logic [15:0] same;
-    above = left & ~right;
-    same = ~(left ^ right);
-    for (int step = 1; step < 16; step = step * 2) begin
-      for (int i = 15; i >= 0; i--) begin
-        if (i % (2 * step) == 2 * step - 1) begin
-          above[i] = above[i] | (same[i] & above[i - step]);
-          same[i] = same[i] & same[i - step];
-        end
-      end
-    end
-    return above[15];
-  endfunction
-
-  // entry: sum 20, peak charge 16, peak row mod 8, peak column, first column, last column, spare
-  function automatic logic [63:0] combine(input logic [63:0] own, input logic [63:0] other);
-    logic [2:0]  row_gap;
-    logic        other_first;
-    logic        other_peak;
-    logic [63:0] result;
-    row_gap = own[27:25] - other[27:25];
-    other_first = row_gap == 3'd0 ? greater({8'd0, own[24:17]}, {8'd0, other[24:17]}) : !row_gap[2];
-    other_peak = greater(other[43:28], own[43:28]) || (other[43:28] == own[43:28] && other_first);
-    // a droplet holds at most 16 pixels of 16 bits, so its sum never passes 20 bits
-    result[63:44] = add(own[63:44], other[63:44]);
-    result[43:17] = other_peak ? other[43:17] : own[43:17];
-    result[16:9] = greater({8'd0, own[16:9]}, {8'd0, other[16:9]}) ? other[16:9] : own[16:9];
-    result[8:1] = greater({8'd0, other[8:1]}, {8'd0, own[8:1]}) ? other[8:1] : own[8:1];
-    result[0] = 1'b0;
-    return result;
-  endfunction
-
-  function automatic logic [63:0] expand(input logic [48:0] record);
-    return {2'b00, record[48:31], record[30:15], record[14:12], record[11:6], record[5:4], record[11:6], record[3:2], record[11:6], record[1:0], 1'b0};
-  endfunction
-
   // Pipeline: issue, read, combine, write. The read data is registered before the
   // combine, so the only loop is the combine's own result forwarded to the next
   // operation on the same label. A read issued one to three cycles after a write to
@@ -86,7 +35,7 @@ module dpa_label_table
   logic        read_capture [2];
   logic        read_close [2];
   logic [6:0]  read_label [2];
-  logic [48:0] read_aux [2];
+  logic [63:0] read_aux [2];
   logic        read_from_result [2];
   logic        read_from_written [2];
   logic        read_after [2];
@@ -97,7 +46,7 @@ module dpa_label_table
   logic        stage_capture [2];
   logic        stage_close [2];
   logic [6:0]  stage_label [2];
-  logic [48:0] stage_aux [2];
+  logic [63:0] stage_aux [2];
   logic        stage_after [2];
   logic [63:0] stage_data [2];
 
@@ -163,7 +112,7 @@ module dpa_label_table
       case (stage_other[b])
         2'd1: other[b] = current[1 - b];
         2'd2: other[b] = held_data[b];
-        default: other[b] = expand(stage_aux[b]);
+        default: other[b] = stage_aux[b];
       endcase
     end
   end
@@ -176,7 +125,7 @@ module dpa_label_table
       else
         result_valid[b] <= stage_write[b];
       result_label[b] <= stage_label[b];
-      result_data[b] <= stage_fresh[b] ? other[b] : combine(current[b], other[b]);
+      result_data[b] <= stage_fresh[b] ? other[b] : entry_combine(current[b], other[b]);
       written_data[b] <= result_data[b];
       if (stage_capture[b])
         held_data[b] <= current[b];
