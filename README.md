@@ -6,9 +6,9 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 Release 1.2 (44d1283) is signed off by the sign-off command: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-10), on the routed, filled GDS of route-13 and eco-10, built by `make signoff` in a clean clone from the RTL frozen at 81f0af7. Setup at SS is +24.4 ps and the closest hold is +0.05 ps in shift at FF (transfer_set[45] to config_latest[45]). Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (69.9 mW) and IR drop (0.86% and 1.37%) pass. The eco stage closed setup in two rounds, by buffering the far loads of detoured nets on failing paths ahead of setup repair (run far-1), on four threads without jemalloc, since setup repair crashed inside the tool on six threads with it (eco-9).
 
-The block's own checks do not all pass yet, so the closure is not complete. The clock check passes 15 of 21 items: core_clk insertion is 396.6 ps at SS against 350 ps, skew 105.7, 100.6 and 99.7 ps at SS, TT and FF against 80 ps, and two schedule groups miss (lbuf at SS, table at FF). The merge_rate frame fails as listed, and the four-state check passes on the RTL only. The floorplan, cell, scan shift and four-state RTL checks pass. The flow at the tip has a reworked clock tree (tiles fed in pairs, a balance step that measures on a like-for-like estimate, taps below the tile level) that cut the skew at the tree stage from 87.0 to 54.3 ps at SS (cts-12) but has not been routed, so `make signoff` at the tip rebuilds from the tree stage and its result is not yet known. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+The block's own checks do not all pass yet, so the closure is not complete. The clock check passes 15 of 21 items: core_clk insertion is 396.6 ps at SS against 350 ps, skew 105.7, 100.6 and 99.7 ps at SS, TT and FF against 80 ps, and two schedule groups miss (lbuf at SS, table at FF). The merge_rate frame fails on the release 1.2 database and passes on the RTL of 47f1aad (run 2026-12-26-table-4), and the four-state check passes on the RTL only. The floorplan, cell, scan shift and four-state RTL checks pass. The flow at the tip has a reworked clock tree (tiles fed in pairs, a balance step that measures on a like-for-like estimate, taps below the tile level) that cut the skew at the tree stage from 87.0 to 54.3 ps at SS (cts-12) but has not been routed, and the RTL of 47f1aad has not been through the flow, so `make signoff` at the tip rebuilds from synthesis and its result is not yet known. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
-The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
+The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only, except 47f1aad, which changes the label table's queue and the parity of new labels because the merge_rate frame dropped runs within the rated load (specification, section Labeling). Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 ![routed layout, 2026-12-26-eco-10](runs/route.png)
 
@@ -23,9 +23,9 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Power | sign-off's workload | passes (5 of 5 items, 69.9 mW) | 2026-12-26-signoff-10 |
 | Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-26-signoff-10 |
 | Final netlist against the RTL | pass | passes (7 of 7 items) on the final netlist of the synthesis of 4f2c960 | 2026-12-26-signoff-10 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items); the merge_rate frame fails as its own check (make merge_rate, listed) | 2026-12-26-signoff-10 |
-| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on a clean clone of 3d9dc48 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items); on the RTL of 47f1aad also 12 of 12, and the merge_rate frame, run as its own check (make merge_rate), passes | 2026-12-26-signoff-10; -table-5, -table-4 |
+| Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches, the same on the RTL of 47f1aad | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on a clean clone of 3d9dc48; 2026-12-26-table-5 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed), the same on the RTL of 47f1aad | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48; 2026-12-26-table-5 |
 | CI | about 20 minutes | 1,089 s, 1,117 s and 1,308 s on clean clones of 2814fb3, 8f57319 and 59ec450, every step passing (1,098 s to 1,466 s on earlier commits) | clean clones with an empty HOME, with other runs on the machine |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the final database of signoff-10 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
@@ -50,7 +50,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run --early` on the placed database and the floorplan check, which also follows the scan chains. `make place` builds the flow alone, one stage at a time (synth, floorplan, pdn, place), each stage rerunning only when the content of its inputs changes. `make gds` goes on through cts (the flow's own clock trees in flow/clock_tree.tcl, the SRAM clock taps of the schedule, then setup and hold repair), grt (global route and electrical repair, then the clock nets routed again on their own so that their guides take direct paths), repair (setup and hold on global-route parasitics), route (ROUTE_ITERATIONS passes, 5 by default; the router runs on jemalloc where the machine has it), eco (buffers for the shift hold misses that a session timing the shift constraints alone finds, then slew and slow-load repair, a buffer for the far loads of each long wire on a failing path, setup and hold repair on parasitics extracted from the routed database, legalization of the changed cells and a new route of their nets, ECO_ROUTE_ITERATIONS passes, 20 by default, for ECO_ROUNDS rounds, 2 by default, the second only while the first left a miss; the stage runs on four threads without jemalloc), finish and the GDS, and `make signoff` builds everything, runs the whole `signoff run` in both modes and then the project's own checks: `check_floorplan`, `check_clock` (insertion delay, skew and schedule at SS, TT and FF), `check_cells` (hold buffers, SLVT share), `scan_shift` (a shift simulation through every chain), `four_state` (Icarus, no unknown control output after reset) and `merge_rate` (the testbench's merge_rate frame, which fails on the design and is listed). Each check prints PASS or FAIL for every item and fails when it cannot run. `make views` writes the hand-off views of the final database into build/views (GDS, LEF abstract, Liberty models of both modes at SS, TT and FF, netlists with and without supply pins, SPEF and the SDC of both modes), reads each back with the tool that uses it, and runs as part of `make signoff`. After it and `make check_clock`, `make tables RUN=...` generates the measured tables of doc/integration.rst, naming the run.
+It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, `signoff run --early` on the placed database and the floorplan check, which also follows the scan chains. `make place` builds the flow alone, one stage at a time (synth, floorplan, pdn, place), each stage rerunning only when the content of its inputs changes. `make gds` goes on through cts (the flow's own clock trees in flow/clock_tree.tcl, the SRAM clock taps of the schedule, then setup and hold repair), grt (global route and electrical repair, then the clock nets routed again on their own so that their guides take direct paths), repair (setup and hold on global-route parasitics), route (ROUTE_ITERATIONS passes, 5 by default; the router runs on jemalloc where the machine has it), eco (buffers for the shift hold misses that a session timing the shift constraints alone finds, then slew and slow-load repair, a buffer for the far loads of each long wire on a failing path, setup and hold repair on parasitics extracted from the routed database, legalization of the changed cells and a new route of their nets, ECO_ROUTE_ITERATIONS passes, 20 by default, for ECO_ROUNDS rounds, 2 by default, the second only while the first left a miss; the stage runs on four threads without jemalloc), finish and the GDS, and `make signoff` builds everything, runs the whole `signoff run` in both modes and then the project's own checks: `check_floorplan`, `check_clock` (insertion delay, skew and schedule at SS, TT and FF), `check_cells` (hold buffers, SLVT share), `scan_shift` (a shift simulation through every chain), `four_state` (Icarus, no unknown control output after reset) and `merge_rate` (the testbench's merge_rate frame, run apart because the sign-off bench already holds its twelve runs). Each check prints PASS or FAIL for every item and fails when it cannot run. `make views` writes the hand-off views of the final database into build/views (GDS, LEF abstract, Liberty models of both modes at SS, TT and FF, netlists with and without supply pins, SPEF and the SDC of both modes), reads each back with the tool that uses it, and runs as part of `make signoff`. After it and `make check_clock`, `make tables RUN=...` generates the measured tables of doc/integration.rst, naming the run.
 
 ## Release
 
