@@ -20,8 +20,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R2
      - Singles at columns 3, 5 and 7 get labels of parity p, 1-p, p, so a run at columns 4 to 7 below needs two reads of one table bank in one cycle. About half of all two-root merges hit this.
      - Serious
-     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle.
-     - ``+test=shapes``: same-parity merges and U and W shapes, counts equal to the model.
+     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle. A root that gains three operations in two beats (a segment in one beat, then a joining segment and a move in the next) exceeds its bank's rate even so. The queue therefore folds an addition into the addition pushed just before it when both go to the same label, and a new label takes the other parity than the root used last along the row, so that the move crosses banks (specification, Labeling).
+     - ``+test=shapes``: same-parity merges and U and W shapes, counts equal to the model. ``make merge_rate``: rings 8 columns apart, each absorbing a single and then a droplet started inside it, no run dropped.
    * - R3
      - A photon on row 255 closes only when the next row passes. In the last frame of an acquisition no row follows, so its count leaves as zero without a flag and its label stays live into the next frame.
      - Serious
