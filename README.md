@@ -15,7 +15,7 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS, 28 checks pass (release 1.2); SIGNOFF OPEN with setup open in signoff-9 and release 1.1 | 2026-12-26-signoff-10; -signoff-9, -signoff-7 |
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +24.4 ps at sign-off; on the synthesis of 4f2c960 -17.1 ps after placement, -2.4 ps after the tree, -0.8 ps after repair, -76.1 ps on the routed extraction, -14.9 ps after the eco stage's first round and +24.4 ps after its second | 2026-12-26-place-17, -cts-9, -repair-8, -eco-10, -signoff-10 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +24.4 ps at sign-off; on the synthesis of 4f2c960 -17.1 ps after placement, -2.4 ps after the tree, -0.8 ps after repair, -76.1 ps on the routed extraction, -14.9 ps after the eco stage's first round and +24.4 ps after its second; on the RTL of 47f1aad -8.7 ps after placement | 2026-12-26-place-17, -cts-9, -repair-8, -eco-10, -signoff-10; -table-11 |
 | Hold, func and shift, SS to FF | met | passes in both modes at every corner; closest +0.05 ps in shift at FF (transfer_set[45] to config_latest[45]), +5.0 ps in func at FF | 2026-12-26-signoff-10 |
 | Slew, port-register skew, clock slew | sign-off limits | no pin over 0.32 ns; port skew 36.6 ps at SS against 62.5; clock slew 46.4 ps against 60 | 2026-12-26-signoff-10 |
 | Static IR drop | 2% | passes (0.86% on VDD, 1.37% on VSS) | 2026-12-26-signoff-10 |
@@ -31,9 +31,9 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
-| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 127,881 with equal flip-flops kept apart (128,648 before) | 2026-12-25-place-14; place-11 |
-| Placed instances | about 50,000 (estimate) | 131,038 after placement on the synthesis of 4f2c960, 140,957 after the eco stage of release 1.1 | 2026-12-26-place-17, 2026-12-25-eco-7 |
-| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51 | 2026-12-25-place-16 (make signoff of 85ba928) |
+| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 127,881 with equal flip-flops kept apart (128,648 before); with the synthesis of 4f2c960 128,379 on the frozen RTL and 132,352 on the RTL of 47f1aad | 2026-12-25-place-14; place-11; 2026-12-25-rtl-4, 2026-12-26-table-9 |
+| Placed instances | about 50,000 (estimate) | 131,038 after placement on the synthesis of 4f2c960, 140,957 after the eco stage of release 1.1, 133,560 after placement on the RTL of 47f1aad | 2026-12-26-place-17, 2026-12-25-eco-7, 2026-12-26-table-11 |
+| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51; on the RTL of 47f1aad 53.96%, core 283.39 x 140.40 um, die 287.71 x 144.72 um (41,638 um2), 51 of 51 | 2026-12-25-place-16 (make signoff of 85ba928); 2026-12-26-table-11 |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,241 or 1,242 flip-flops (19,864) | make check_floorplan in the make signoff of 85ba928 (place-16) |
 | core_clk insertion delay | at most 350 ps | 396.6 ps at SS, passes at TT and FF; 356.9 ps at SS at the tree stage of the tip's reworked tree (not routed) | make check_clock on the final database of signoff-10; cts-12 |
 | Skew outside the schedule | at most 80 ps | 105.7 ps at SS, 100.6 ps at TT, 99.7 ps at FF; 54.3, 47.7 and 46.4 ps at the tree stage of the tip's reworked tree (not routed) | make check_clock on the final database of signoff-10; cts-12 |
