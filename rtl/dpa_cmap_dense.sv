@@ -19,6 +19,8 @@ module dpa_cmap_dense
 );
 
   // marks
+  // a box without its valid bit is held at zero, because the netlist shares mark
+  // logic between ports and an idle port's box is unknown after reset
   logic       mark_valid [MARKERS];
   dense_box_t mark_box [MARKERS];
 
@@ -28,7 +30,7 @@ module dpa_cmap_dense
         mark_valid[p] <= 1'b0;
       else
         mark_valid[p] <= dense_valid[p];
-      mark_box[p] <= dense_box[p];
+      mark_box[p] <= dense_valid[p] ? dense_box[p] : '0;
     end
   end
 

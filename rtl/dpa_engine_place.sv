@@ -175,10 +175,12 @@ module dpa_engine_place
       .gated_clk   (entry_clk)
     );
 
+    // an unlisted entry starts at zero, because the fetch loads listed entries only
+    // and one not loaded since reset would leave the netlist's maximum unknown
     always_ff @(posedge entry_clk) begin
       if (take) begin
         entry_valid <= loaded_listed[index];
-        entry_residual <= {4'b0, loaded_charge[index]};
+        entry_residual <= loaded_listed[index] ? {4'b0, loaded_charge[index]} : '0;
         entry_position <= loaded_position[index];
         entry_count <= '0;
       end else begin
