@@ -6,8 +6,18 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_[lindex $flavours 0]]
 set chain_count 16
 set columns 8
 
-# clock domain: the functional clock port of the test clock mux at the root
+# Reset state: both reset synchronizers hold their reset, so the inverted
+# output of each last stage is 1.
+set reset_pins [get_pins -hierarchical u_reset.*stage2*/QN]
+if {[llength $reset_pins] != 2} {
+  error "scan stitch: [llength $reset_pins] reset synchronizer outputs found, expected 2"
+}
+set_case_analysis 1 $reset_pins
+
+# clock domain: the functional clock port of the test clock mux at the root,
+# and whether every clock gate on the way is open in reset
 proc clock_domain {iterm} {
+  set open 1
   while 1 {
     set net [$iterm getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
@@ -16,14 +26,19 @@ proc clock_domain {iterm} {
     }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
-      ICG* { set iterm [$inst findITerm CLK] }
+      ICG* {
+        if {[sta::pin_sim_logic_value [get_pins [$inst getName]/ENA]] ne "1"} {
+          set open 0
+        }
+        set iterm [$inst findITerm CLK]
+      }
       BUF* { set iterm [$inst findITerm A] }
       AO22* {
         set functional [[$inst findITerm A1] getNet]
         if {![string match u_clock.* [$inst getName]] || [llength [$functional getBTerms]] != 1} {
           error "scan stitch: [$inst getName] is no test clock mux"
         }
-        return [[lindex [$functional getBTerms] 0] getName]
+        return [list [[lindex [$functional getBTerms] 0] getName] $open]
       }
       default {
         error "scan stitch: [$inst getName] ([[$inst getMaster] getName]) in the clock path of [[$iterm getInst] getName]"
@@ -46,17 +61,32 @@ proc serpentine {flops columns} {
   return $order
 }
 
+# centre of a port pin
+proc centre {bterm} {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # scan flip-flops with their centres and domains
+# A register is known after reset when its D input is constant in reset and
+# its clock reaches it.
 set flops {}
 set domain_size {}
+set known {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $scan_master} continue
   set box [$inst getBBox]
-  set domain [clock_domain [$inst findITerm CLK]]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+  lassign [clock_domain [$inst findITerm CLK]] domain open
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $domain]
+  lappend flops $flop
   dict incr domain_size $domain
+  if {$open && [sta::pin_sim_logic_value [get_pins [$inst getName]/D]] in {0 1}} {
+    lappend known $flop
+  }
 }
+unset_case_analysis $reset_pins
 set total [llength $flops]
 set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_size] 0]
 
@@ -85,12 +115,65 @@ if {[llength $side_flops]} {
   }
 }
 
-# strips from west to east, each walked from its south-west corner
+# strips to chains in the order of the scan_in pins from west to east
+set inputs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend inputs [list $chain [$box xMin]]
+}
+set chain_of_strip [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
+
+# chain ends
+# The last register of a chain drives scan_out in functional use, so each chain
+# ends on one that reset makes known. Each strip takes the free one that adds
+# the least wire between the end of its walk and its scan_out pin.
+set known [lsearch -all -inline -exact -index 3 $known $main_domain]
+if {[llength $known] < $chain_count} {
+  error "scan stitch: [llength $known] registers of $main_domain are known after reset, fewer than the chains"
+}
 set main_flops [lsort -real -index 1 $main_flops]
+set ends {}
+set end_names {}
+set end_wire 0.0
+set next 0
+for {set strip 0} {$strip < $chain_count} {incr strip} {
+  set chain [lindex $chain_of_strip $strip]
+  set size [expr {[lindex $lengths $strip] - 1}]
+  if {$strip == $side_strip} {
+    incr size -[llength $side_flops]
+  }
+  lassign [lindex [serpentine [lrange $main_flops $next [expr {$next + $size - 1}]] $columns] end] - walk_x walk_y
+  lassign [centre [$block findBTerm "scan_out\[$chain\]"]] pin_x pin_y
+  set direct [expr {abs($walk_x - $pin_x) + abs($walk_y - $pin_y)}]
+  set best {}
+  set best_added 0.0
+  foreach flop $known {
+    lassign $flop inst x y
+    if {[dict exists $end_names $inst]} continue
+    set added [expr {abs($walk_x - $x) + abs($walk_y - $y) + abs($x - $pin_x) + abs($y - $pin_y) - $direct}]
+    if {$best eq "" || $added < $best_added} {
+      set best $flop
+      set best_added $added
+    }
+  }
+  lappend ends $best
+  dict set end_names [lindex $best 0] 1
+  set end_wire [expr {$end_wire + $best_added}]
+  incr next $size
+}
+set rest {}
+foreach flop $main_flops {
+  if {![dict exists $end_names [lindex $flop 0]]} {
+    lappend rest $flop
+  }
+}
+set main_flops $rest
+
+# strips from west to east, each walked from its south-west corner
 set strips {}
 set next 0
 for {set strip 0} {$strip < $chain_count} {incr strip} {
-  set size [lindex $lengths $strip]
+  set size [expr {[lindex $lengths $strip] - 1}]
   set order {}
   if {$strip == $side_strip} {
     incr size -[llength $side_flops]
@@ -100,29 +183,16 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     }
   }
   lappend order {*}[serpentine [lrange $main_flops $next [expr {$next + $size - 1}]] $columns]
+  lappend order [lindex $ends $strip]
   incr next $size
   lappend strips $order
 }
-
-# strips to chains in the order of the scan_in pins from west to east
-set inputs {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-  lappend inputs [list $chain [$box xMin]]
-}
-set chain_of_strip [lmap entry [lsort -integer -index 1 $inputs] {lindex $entry 0}]
 
 # The tie net comes off first, because a dont_touch net refuses changes.
 set scan_tie_net [$block findNet scan_in_tie]
 unset_dont_touch [get_nets scan_in_tie]
 
 # stitch
-proc centre {bterm} {
-  set box [$bterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
 set chains {}
 set latches 0
 foreach strip_order $strips chain $chain_of_strip {
@@ -210,6 +280,7 @@ puts $stream [format "%-16s %d" chains $chain_count]
 puts $stream [format "%-16s %d" flip-flops $total]
 puts $stream [format "%-16s %d to %d" lengths [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 puts $stream [format "%-16s %d" "lockup latches" $latches]
+puts $stream [format "%-16s known after reset, %.1f um added" "chain ends" $end_wire]
 puts $stream [format "%-16s %.1f mm, centre to centre" "stitched length" [expr {$wire_total / 1000}]]
 dict for {domain size} $domain_size {
   puts $stream [format "%-16s %d flip-flops" $domain $size]
