@@ -189,4 +189,4 @@ The pixel and count buses take no transfer while the core is in reset. A beat on
 Test mode
 ---------
 
-In functional use test_mode and scan_en are low. When test_mode is high, every register is clocked by scan_clk and the synchronized resets are held inactive, and when scan_en is also high the registers shift through 16 scan chains from scan_in to scan_out. The chains are balanced in length, and each inverts its data an odd or even number of times as given by the chain list of the scan insertion.
+In functional use test_mode and scan_en are low. When test_mode is high, every register is clocked by scan_clk and the synchronized resets are held inactive, and when scan_en is also high the registers shift through 16 scan chains from scan_in to scan_out. The chains are balanced in length, and each inverts its data an odd or even number of times as given by the chain list of the scan insertion. In functional use scan_out carries no defined value, but it is never unknown after a core reset, because each chain ends on a register that the core reset clears.
