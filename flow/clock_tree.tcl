@@ -81,12 +81,70 @@ proc tree_box {points} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# macro boxes, in database units
+proc tree_macros {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The median cut ignores the macros, so a group could reach round one, and the
+# latest registers of run cts-12 hung from a level 1 net whose loads lay on both
+# sides of two ring banks. A group whose box overlaps a macro is therefore cut
+# again along that macro's edge, at the edge that divides its points most evenly.
+# Returns the axis and position of the cut, or nothing.
+proc tree_straddle {points} {
+  global tree_macro_boxes
+  lassign [tree_box $points] x_min y_min x_max y_max
+  set best {}
+  foreach box $tree_macro_boxes {
+    lassign $box left bottom right top
+    if {$x_max <= $left || $x_min >= $right || $y_max <= $bottom || $y_min >= $top} continue
+    foreach {axis line} [list 0 $left 0 $right 1 $bottom 1 $top] {
+      set low 0
+      foreach point $points {
+        if {[lindex $point $axis] < $line} {
+          incr low
+        }
+      }
+      set even [expr {min($low, [llength $points] - $low)}]
+      if {$even > 0 && ($best eq "" || $even > [lindex $best 0])} {
+        set best [list $even $axis $line]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 # A group is cut while it has more points than the limit or its box's half
-# perimeter is over the span, both in database units.
+# perimeter is over the span, both in database units, or while it straddles a
+# macro. Levels cut by count alone keep their number of groups.
 proc tree_groups {points limit span} {
   lassign [tree_span $points] width height
   if {[llength $points] <= $limit && ($width + $height <= $span || [llength $points] == 1)} {
-    return [list $points]
+    set cut {}
+    if {$span < (1 << 30)} {
+      set cut [tree_straddle $points]
+    }
+    if {![llength $cut]} {
+      return [list $points]
+    }
+    lassign $cut axis line
+    set low {}
+    set high {}
+    foreach point $points {
+      if {[lindex $point $axis] < $line} {
+        lappend low $point
+      } else {
+        lappend high $point
+      }
+    }
+    return [concat [tree_groups $low $limit $span] [tree_groups $high $limit $span]]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $points]
@@ -176,6 +234,8 @@ proc build_clock_tree {root_net levels ungated_cell top_cell root_cell prefix} {
   }
   set gates {}
   set drivers {}
+  global tree_macro_boxes
+  set tree_macro_boxes [tree_macros]
 
   foreach load [tree_loads $root_net] {
     set inst [$load getInst]

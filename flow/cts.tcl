@@ -81,9 +81,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # tap points
-set setup_scene [sta::find_scene [lindex $repair_corners 0]]
-set unit_resistance [est::wire_clk_resistance $setup_scene]
-set unit_capacitance [est::wire_clk_capacitance $setup_scene]
 proc is_tree_buffer {inst} {
   set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
   return [expr {$cell ne "" && [get_property [lindex $cell 0] is_buffer]}]
@@ -117,53 +114,65 @@ proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc arrival {iterm {side max}} {
-  return [get_property [sta_pin $iterm] arrival_${side}_rise]
+# A pin's arrival property in a session with both corners gives the later of
+# the two, so the FF arrival is read from the pin's own paths, one for each
+# corner, which is the figure that the clock check reads at FF alone.
+proc corner_arrivals {pin} {
+  set slow [get_property $pin arrival_max_rise]
+  set times {}
+  set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$iterator has_next]} {
+    lappend times [[$iterator next] arrival]
+  }
+  $iterator finish
+  if {![llength $times]} {
+    error "clock tree: no clock arrival at [get_full_name $pin]"
+  }
+  return [list $slow [expr {[tcl::mathfunc::min {*}$times] * 1e12}]]
 }
 
-proc register_mean {clock side} {
+proc register_mean {clock} {
   global scheduled
   set skip {}
   foreach entry $scheduled {
     dict set skip [get_full_name [sta_pin [lindex $entry 2]]] 1
   }
-  set sum 0.0
+  set slow 0.0
+  set fast 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[dict exists $skip [get_full_name $pin]]} continue
-    set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+    lassign [corner_arrivals $pin] late early
+    set slow [expr {$slow + $late}]
+    set fast [expr {$fast + $early}]
     incr count
   }
-  return [expr {$sum / $count}]
+  return [dict create slow [expr {$slow / $count}] fast [expr {$fast / $count}]]
 }
 
-# offsets of a macro, late at SS and early at FF, and how far the worse of them
-# misses the listed value
+# offsets of a macro pin at SS and FF against the registers
 proc offsets {iterm} {
   global means
-  return [list [expr {[arrival $iterm max] - [dict get $means max]}] [expr {[arrival $iterm min] - [dict get $means min]}]]
-}
-
-proc miss {iterm offset} {
-  lassign [offsets $iterm] slow fast
-  return [expr {max(abs($slow - $offset), abs($fast - $offset))}]
+  lassign [corner_arrivals [sta_pin $iterm]] slow fast
+  return [list [expr {$slow - [dict get $means slow]}] [expr {$fast - [dict get $means fast]}]]
 }
 
 proc measure {} {
   global means
   estimate_parasitics -placement
-  set means [dict create max [register_mean core_clk max] min [register_mean core_clk min]]
+  set means [register_mean core_clk]
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from a net of the
-# register tree on the way from the root down to the leaf nearest the macro. An
-# offset built from buffer delay shrinks at FF, so a level is judged by the worse
-# miss of the two corners. The buffers start on the level estimated for SS and then
-# move one level at a time, all macros together, while the measured miss shrinks.
+# Each macro gets a tap buffer beside its clock pins and a feed buffer beside a
+# driver of the register tree, from the tile driver down to the leaf nearest the
+# macro. The feed buffer carries the long wire, which hung from the tree net had
+# delayed that net's registers by up to 10 ps (cts-12). Both cells are LVT or RVT.
+# Their delay falls more from SS to FF than that of the SLVT tree, which keeps the
+# offset at FF near its value at SS.
 set tile_level [lsearch -glob -index 0 $core_levels t*]
 set tap_drivers {}
 dict for {level insts} $core_drivers {
-  if {$level < $tile_level} {
+  if {$level <= $tile_level} {
     foreach inst $insts {
       dict set tap_drivers [$inst getName] 1
     }
@@ -173,9 +182,7 @@ set sinks {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   dict set sinks [get_full_name [get_cells -of_objects $pin]] 1
 }
-measure
 set taps {}
-set index 0
 foreach entry $scheduled {
   lassign $entry group offset iterm root
   set inst [$iterm getInst]
@@ -184,13 +191,12 @@ foreach entry $scheduled {
     dict with taps $key {lappend iterms $iterm}
     continue
   }
-  set target [expr {[dict get $means max] + $offset}]
   lassign [$iterm getAvgXY] found x y
 
   set nearest {}
   foreach net [tree_nets [$block findNet $root]] {
     set out [driver $net]
-    if {$out eq "NULL"} continue
+    if {$out eq "NULL" || ![is_tree_buffer [$out getInst]] || [string match *_gate_* [[$out getInst] getName]]} continue
     set leaf 0
     foreach load [$net getITerms] {
       if {[dict exists $sinks [[$load getInst] getName]]} {
@@ -208,13 +214,6 @@ foreach entry $scheduled {
   if {$nearest eq ""} {
     error "schedule: no register leaf found under $root for [$inst getName]"
   }
-  # A tap hangs at most from a driver below the tile level. Hung from the top
-  # net, the taps of the two west macros added some 200 um of wire to its west
-  # side, and the west tile's driver, 82 um out, saw 55 ps of wire delay against
-  # 18 ps for the east one at the same distance (sign-off run signoff-9, tree
-  # stage). Their offsets, mostly wire delay, also shrank at FF to two fifths of
-  # SS. Hung from a tile driver, the two table taps put 28.8 ps of wire before
-  # one of its branches, against about 4 ps for the others.
   set chain [list [lindex $nearest 1]]
   while {1} {
     set driver_inst [[driver [lindex $chain end]] getInst]
@@ -223,135 +222,179 @@ foreach entry $scheduled {
     if {![dict exists $tap_drivers [[[driver $next] getInst] getName]]} break
     lappend chain $next
   }
-
-  set estimates {}
-  foreach net $chain {
-    set out [driver $net]
-    lassign [$out getAvgXY] found driver_x driver_y
-    set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu * 1e-6}]
-    set wire [expr {$unit_resistance * $length * $unit_capacitance * $length / 2.0 * 1e12}]
-    lappend estimates [expr {abs([arrival $out] + $wire + $tap_delay - $target)}]
-  }
-  set level [lsearch -exact $estimates [tcl::mathfunc::min {*}$estimates]]
-  dict set taps $key [dict create iterms [list $iterm] chain $chain level $level location [list $x $y] \
-    input NULL error 0 open 1]
+  dict set taps $key [dict create iterms [list $iterm] chain $chain level 0 location [list $x $y] \
+    feed_input NULL tap_input NULL]
 }
 
+proc hang_feed {tap level} {
+  set net [lindex [dict get $tap chain] $level]
+  set input [dict get $tap feed_input]
+  $input disconnect
+  $input connect $net
+  tree_place [$input getInst] [tree_point [driver $net]]
+}
+
+# A new buffer takes the given loads off their net and drives them from a net
+# of its own. Returns the buffer's input pin, which stays on the loads' net.
+proc tap_buffer {cell name location loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  tree_place $inst $location
+  set parent [[lindex $loads 0] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$inst findITerm Y] connect $net
+  [$inst findITerm A] connect $parent
+  return [$inst findITerm A]
+}
+
+set clock_feed_buffer BUFx12f_ASAP7_75t_L
+set index 0
 dict for {key tap} $taps {
   dict with tap {
+    set net [lindex $chain $level]
     foreach iterm $iterms {
-      $iterm connect [lindex $chain $level]
+      $iterm connect $net
     }
-  }
-}
-estimate_parasitics -placement
-dict for {key tap} $taps {
-  dict with tap {
-    lassign $location x y
-    set buffer [insert_buffer -buffer_cell $clock_tap_buffer -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name clkbuf_tap_$index -net_name clknet_tap_$index]
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    set tap_input [tap_buffer $clock_tap_buffer tap_$index $location $iterms]
+    set feed_input [tap_buffer $clock_feed_buffer feed_$index [tree_point [driver $net]] [list $tap_input]]
     incr index
   }
   dict set taps $key $tap
 }
-measure
-dict for {key tap} $taps {
-  dict set taps $key error [miss [lindex [dict get $tap iterms] 0] [lindex $key 2]]
+global_connect
+
+# tap sizes
+# sign-off's limit at clock pins, held at SS inside the tree as well
+set clock_slew_limit 60
+
+# A swapped cell leaves its nets without parasitics until they are estimated
+# again, which takes some 20 s here, so every pair of sizes is timed bare and
+# the difference that the wires make to the current pair is added back. The
+# current offsets of every tap are read before any cell is swapped, because two
+# taps can hang from one net. A pair is kept only if the slew at the tap
+# buffer's input and at the macro pins stays within the limit at SS.
+set feed_ladder {}
+set tap_ladder {}
+foreach flavour {L R} {
+  foreach size {x4f x8 x12f x24} {
+    lappend feed_ladder BUF${size}_ASAP7_75t_$flavour
+  }
+  foreach size {x2 x4f x6f x8 x12f x16f} {
+    lappend tap_ladder BUF${size}_ASAP7_75t_$flavour
+  }
 }
 
-while {1} {
-  set moved {}
-  dict for {key tap} $taps {
-    if {![dict get $tap open]} continue
-    set offset [lindex $key 2]
-    lassign [offsets [lindex [dict get $tap iterms] 0]] slow fast
-    set level [dict get $tap level]
-    set next [expr {($slow + $fast) / 2.0 < $offset ? $level - 1 : $level + 1}]
-    if {$next < 0 || $next >= [llength [dict get $tap chain]]} {
-      dict set taps $key open 0
-      continue
-    }
-    set input [dict get $tap input]
-    $input disconnect
-    $input connect [lindex [dict get $tap chain] $next]
-    lappend moved [list $key $next]
+proc tap_slew {tap} {
+  set worst [get_property [sta_pin [dict get $tap tap_input]] slew_max_rise]
+  foreach iterm [dict get $tap iterms] {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
   }
-  if {![llength $moved]} break
-  measure
-  set back 0
-  foreach move $moved {
-    lassign $move key next
-    set tap [dict get $taps $key]
-    set error [miss [lindex [dict get $tap iterms] 0] [lindex $key 2]]
-    set input [dict get $tap input]
-    if {$error >= [dict get $tap error]} {
-      $input disconnect
-      $input connect [lindex [dict get $tap chain] [dict get $tap level]]
-      dict set taps $key open 0
-      set back 1
-    } else {
-      dict set taps $key error $error
-      dict set taps $key level $next
-    }
-  }
-  if {$back} {
-    measure
-  }
+  return $worst
 }
+
+proc size_taps {} {
+  global taps feed_ladder tap_ladder clock_slew_limit
+  set db [ord::get_db]
+  set wired {}
+  dict for {key tap} $taps {
+    dict set wired $key [concat [offsets [lindex [dict get $tap iterms] 0]] [tap_slew $tap]]
+  }
+  set results {}
+  dict for {key tap} $taps {
+    set offset [lindex $key 2]
+    set iterm [lindex [dict get $tap iterms] 0]
+    set feed [[dict get $tap feed_input] getInst]
+    set buffer [[dict get $tap tap_input] getInst]
+    set current [list [[$feed getMaster] getName] [[$buffer getMaster] getName]]
+    set bare {}
+    foreach feed_cell $feed_ladder {
+      $feed swapMaster [$db findMaster $feed_cell]
+      foreach tap_cell $tap_ladder {
+        $buffer swapMaster [$db findMaster $tap_cell]
+        dict set bare [list $feed_cell $tap_cell] [concat [offsets $iterm] [tap_slew $tap]]
+      }
+    }
+    $feed swapMaster [$db findMaster [lindex $current 0]]
+    $buffer swapMaster [$db findMaster [lindex $current 1]]
+    set correction [lmap wire [dict get $wired $key] base [concat [offsets $iterm] [tap_slew $tap]] {expr {$wire - $base}}]
+    set best {}
+    dict for {pair trial} $bare {
+      lassign [lmap value $trial shift $correction {expr {$value + $shift}}] slow fast slew
+      if {$slew > $clock_slew_limit} continue
+      set error [expr {max(abs($slow - $offset), abs($fast - $offset))}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $pair $error $slow $fast]
+      }
+    }
+    if {$best eq ""} {
+      lassign [dict get $wired $key] slow fast
+      set best [list $current [expr {max(abs($slow - $offset), abs($fast - $offset))}] $slow $fast]
+    }
+    lassign [lindex $best 0] feed_cell tap_cell
+    $feed swapMaster [$db findMaster $feed_cell]
+    $buffer swapMaster [$db findMaster $tap_cell]
+    dict set results $key $best
+  }
+  return $results
+}
+
+# tap levels
+# Every level of the chain is timed for all taps at once, with the sizes that
+# fit it best, and each tap then keeps the level whose best fit misses least.
+set chain_depth [tcl::mathfunc::max {*}[lmap {key tap} $taps {llength [dict get $tap chain]}]]
+set fits {}
+for {set level 0} {$level < $chain_depth} {incr level} {
+  dict for {key tap} $taps {
+    hang_feed $tap [expr {min($level, [llength [dict get $tap chain]] - 1)}]
+  }
+  measure
+  set start [clock seconds]
+  dict for {key fit} [size_taps] {
+    set used [expr {min($level, [llength [dict get $taps $key chain]] - 1)}]
+    dict set fits $key $used $fit
+  }
+  puts [format "clock taps: level %d timed in %d s" $level [expr {[clock seconds] - $start}]]
+}
+dict for {key tap} $taps {
+  set best {}
+  dict for {level fit} [dict get $fits $key] {
+    if {$best eq "" || [lindex $fit 1] < [lindex $best 1 1]} {
+      set best [list $level $fit]
+    }
+  }
+  lassign $best level fit
+  dict set taps $key level $level
+  hang_feed [dict get $taps $key] $level
+  lassign [lindex $fit 0] feed_cell tap_cell
+  [[dict get $tap feed_input] getInst] swapMaster [[ord::get_db] findMaster $feed_cell]
+  [[dict get $tap tap_input] getInst] swapMaster [[ord::get_db] findMaster $tap_cell]
+}
+measure
+size_taps
 
 # branch balance
-# The balance runs once the taps hang from the tree, because a tap's wire also
-# delays the registers on its net.
+# The balance runs once the taps hang from the tree, because a feed buffer also
+# loads the net that it hangs from.
 set clock_ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set gated_leaf_ladder [lrange $clock_ladder 0 [lsearch $clock_ladder BUFx12f_ASAP7_75t_SL]]
-# sign-off's limit at clock pins, held at SS inside the tree as well
-set clock_slew_limit 60
 foreach level {3 2 1 0} {
   lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder $gated_leaf_ladder \
     $clock_slew_limit] target moved count
   puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
 }
 detailed_placement
-estimate_parasitics -placement
 
-# tap buffer size
-# A level of the tree is 30 to 40 ps at SS, so each tap buffer then takes the size
-# that brings its macro nearest the listed offset at both corners. A swapped cell
-# leaves its nets without parasitics until they are estimated again, which takes
-# some 20 s here, so the sizes are compared without them and the difference that
-# the wires make to the current size is added back to each.
-set tap_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-dict for {key tap} $taps {
-  set offset [lindex $key 2]
-  set iterm [lindex [dict get $tap iterms] 0]
-  set buffer [[dict get $tap input] getInst]
-  set current [[$buffer getMaster] getName]
+# tap sizes after the balance, twice, since each pass is timed bare
+foreach pass {1 2} {
   measure
-  lassign [offsets $iterm] wired_slow wired_fast
-  set bare {}
-  foreach cell $tap_ladder {
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    dict set bare $cell [offsets $iterm]
-  }
-  lassign [dict get $bare $current] bare_slow bare_fast
-  set best $current
-  set error [expr {max(abs($wired_slow - $offset), abs($wired_fast - $offset))}]
-  dict for {cell built} $bare {
-    lassign $built slow fast
-    set slow [expr {$slow + $wired_slow - $bare_slow}]
-    set fast [expr {$fast + $wired_fast - $bare_fast}]
-    set trial [expr {max(abs($slow - $offset), abs($fast - $offset))}]
-    if {$trial < $error} {
-      set best $cell
-      set error $trial
-    }
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $best]
+  size_taps
 }
 detailed_placement
 measure
@@ -359,9 +402,11 @@ measure
 dict for {key tap} $taps {
   lassign $key name group offset
   lassign [offsets [lindex [dict get $tap iterms] 0]] slow fast
-  puts [format "schedule %s: %s tapped %d levels above %s by %s, built %.1f ps at SS and %.1f ps at FF against %.0f" \
-    $group $name [dict get $tap level] [[lindex [dict get $tap chain] 0] getName] \
-    [[[[dict get $tap input] getInst] getMaster] getName] $slow $fast $offset]
+  set feed [[dict get $tap feed_input] getInst]
+  set buffer [[dict get $tap tap_input] getInst]
+  puts [format "schedule %s: %s fed from %s through %s and %s, built %.1f ps at SS and %.1f ps at FF against %.0f" \
+    $group $name [[lindex [dict get $tap chain] [dict get $tap level]] getName] [[$feed getMaster] getName] \
+    [[$buffer getMaster] getName] $slow $fast $offset]
 }
 
 # reg_clk delay
@@ -373,7 +418,7 @@ set pad_index 0
 lassign [tree_point [[$block findInst u_clock.u_reg_mux.u_select] findITerm Y]] pad_x pad_y
 while {1} {
   measure
-  set reg_lag [expr {[dict get $means max] - [register_mean reg_clk max]}]
+  set reg_lag [expr {[dict get $means slow] - [dict get [register_mean reg_clk] slow]}]
   set reg_top [lindex [tree_loads $reg_root] 0]
   set top_pin [get_pins [[$reg_top getInst] getName]/[[$reg_top getMTerm] getName]]
   if {$reg_lag < 10 || $pad_index >= 16} break
@@ -387,8 +432,8 @@ detailed_placement
 # schedule as built
 measure
 set stream [open $reports/cts_schedule.txt w]
-puts $stream [format "mean register arrival of core_clk %.1f ps late at SS, %.1f ps early at FF" \
-  [dict get $means max] [dict get $means min]]
+puts $stream [format "mean register arrival of core_clk %.1f ps at SS and %.1f ps at FF" \
+  [dict get $means slow] [dict get $means fast]]
 foreach entry $scheduled {
   lassign $entry group offset iterm
   lassign [offsets $iterm] slow fast
