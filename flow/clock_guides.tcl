@@ -47,11 +47,39 @@ foreach net [$block getNets] {
 set clock_before [guide_length $clock_nets]
 set signal_before [guide_length $signal_nets]
 
+# The trunk, the clock nets with a non-default rule, is routed first and
+# alone on the top two clock layers, where the tree stage estimated it.
+set trunk_nets {}
+set branch_nets {}
+foreach net $clock_nets {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend trunk_nets $net
+  } else {
+    lappend branch_nets $net
+  }
+}
+set tech [ord::get_db_tech]
+set top [$tech findLayer [lindex $clock_layers end]]
+set trunk_layers [list [[$tech findRoutingLayer [expr {[$top getRoutingLevel] - 1}]] getName] [$top getName]]
 foreach net $signal_nets {
   $net setSpecial
 }
+if {[llength $trunk_nets]} {
+  foreach net $branch_nets {
+    $net setSpecial
+  }
+  set_routing_layers -clock [join $trunk_layers -]
+  global_route -congestion_iterations 10 -allow_congestion -verbose
+  foreach net $branch_nets {
+    $net clearSpecial
+  }
+  foreach net $trunk_nets {
+    $net setSpecial
+  }
+  set_routing_layers -clock [join $clock_layers -]
+}
 global_route -congestion_iterations 10 -allow_congestion -verbose
-foreach net $signal_nets {
+foreach net [concat $signal_nets $trunk_nets] {
   $net clearSpecial
 }
 

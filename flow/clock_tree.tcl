@@ -346,10 +346,10 @@ proc tree_slew {inst} {
 # A swapped cell leaves its nets without parasitics until they are estimated
 # again (the registers of one leaf then read 8 ps early), so every cell of the
 # ladder is tried bare, the current one last, and the difference that the wires
-# made to the current cell is added back to each.
+# made to the current cell is added back to each. The tree must be on
+# estimated wires when the balance is called.
 proc balance_clock_tree {drivers buffer_cells gate_cells leaf_cells slew_limit} {
   set db [ord::get_db]
-  estimate_parasitics -placement
   set entries {}
   set means {}
   foreach inst $drivers {

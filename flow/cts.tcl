@@ -157,25 +157,74 @@ proc offsets {iterm} {
   return [list [expr {$slow - [dict get $means slow]}] [expr {$fast - [dict get $means fast]}]]
 }
 
+# trunk
+# The nets above level 3 carry the clock across the block, and on M5 their
+# wires took 43 ps of the latest register's 346.5 ps at SS (cts-13). They get
+# double spacing, global route keeps them on the top two clock layers, and the
+# estimate gives them the RC of those layers. The feed nets of the macro taps,
+# up to 130 um long, join them.
+set tech [ord::get_db_tech]
+set trunk_top [$tech findLayer [lindex $clock_layers end]]
+set trunk_layers [list [[$tech findRoutingLayer [expr {[$trunk_top getRoutingLevel] - 1}]] getName] [$trunk_top getName]]
+set trunk_spacing {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  lappend trunk_spacing [$layer getName] [expr {[$layer getName] in $trunk_layers ? "*2" : "*1"}]
+}
+create_ndr -name clock_trunk -width *1 -spacing $trunk_spacing
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+set inst [lindex [dict get $core_drivers [expr {[llength $core_levels] - 1}]] 0]
+while {[set net [[$inst findITerm A] getNet]] ne $core_root} {
+  lappend trunk_nets $net
+  set inst [[driver $net] getInst]
+}
+foreach level [dict keys $core_drivers] {
+  if {$level >= [lsearch -glob -index 0 $core_levels t*]} {
+    foreach inst [dict get $core_drivers $level] {
+      lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach net $trunk_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "clock trunk: [llength $trunk_nets] nets on [join $trunk_layers { and }]"
+
+proc estimate_clock_nets {nets} {
+  global trunk_layers clock_wire_layer
+  foreach net $nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set_wire_rc -clock -layers $trunk_layers
+    }
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  sta::delays_invalid
+}
+
+proc estimate_tree {} {
+  global trunk_nets
+  estimate_parasitics -placement
+  estimate_clock_nets $trunk_nets
+}
+
 proc measure {} {
   global means
-  estimate_parasitics -placement
+  estimate_tree
   set means [register_mean core_clk]
 }
 
 # Each macro gets a tap buffer beside its clock pins and a feed buffer beside a
-# driver of the register tree, from the tile driver down to the leaf nearest the
-# macro. The feed buffer carries the long wire, which hung from the tree net had
+# driver of the register tree, from the pair drivers above the tiles down to the
+# leaf nearest the macro. The feed buffer carries the long wire, which hung from the tree net had
 # delayed that net's registers by up to 10 ps (cts-12). Both cells are LVT or RVT.
 # Their delay falls more from SS to FF than that of the SLVT tree, which keeps the
 # offset at FF near its value at SS.
-set tile_level [lsearch -glob -index 0 $core_levels t*]
 set tap_drivers {}
 dict for {level insts} $core_drivers {
-  if {$level <= $tile_level} {
-    foreach inst $insts {
-      dict set tap_drivers [$inst getName] 1
-    }
+  foreach inst $insts {
+    dict set tap_drivers [$inst getName] 1
   }
 }
 set sinks {}
@@ -262,6 +311,9 @@ dict for {key tap} $taps {
     }
     set tap_input [tap_buffer $clock_tap_buffer tap_$index $location $iterms]
     set feed_input [tap_buffer $clock_feed_buffer feed_$index [tree_point [driver $net]] [list $tap_input]]
+    set feed_net [[[$feed_input getInst] findITerm Y] getNet]
+    $feed_net setNonDefaultRule $trunk_rule
+    lappend trunk_nets $feed_net
     incr index
   }
   dict set taps $key $tap
@@ -273,11 +325,16 @@ global_connect
 set clock_slew_limit 60
 
 # A swapped cell leaves its nets without parasitics until they are estimated
-# again, which takes some 20 s here, so every pair of sizes is timed bare and
-# the difference that the wires make to the current pair is added back. The
-# current offsets of every tap are read before any cell is swapped, because two
-# taps can hang from one net. A pair is kept only if the slew at the tap
-# buffer's input and at the macro pins stays within the limit at SS.
+# again. Every pair of sizes is therefore first timed bare, with the difference
+# that the wires make to the current pair added back, which ranked pairs within
+# a few ps but left one ring tap 11 ps off its value (cts-13). The best ranked
+# pairs of all taps are then timed on estimated wires, one rank at a time, and
+# each tap keeps the pair that misses least, the current one included. A pair
+# that takes a slew over its limit at SS is taken only if every pair does. The
+# macro pins are held to sign-off's clock-pin limit. The tap buffer's input is
+# no clock pin, and the feed wire of up to 130 um gave 64 ps there with a
+# BUFx12f feed on M5 (cts-13), so it is held to 100 ps.
+set feed_slew_limit 100
 set feed_ladder {}
 set tap_ladder {}
 foreach flavour {L R} {
@@ -289,58 +346,99 @@ foreach flavour {L R} {
   }
 }
 
+# how far the slews of a tap exceed their limits at SS, negative within them
 proc tap_slew {tap} {
-  set worst [get_property [sta_pin [dict get $tap tap_input]] slew_max_rise]
+  global clock_slew_limit feed_slew_limit
+  set excess [expr {[get_property [sta_pin [dict get $tap tap_input]] slew_max_rise] - $feed_slew_limit}]
   foreach iterm [dict get $tap iterms] {
-    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max_rise])}]
+    set excess [expr {max($excess, [get_property [sta_pin $iterm] slew_max_rise] - $clock_slew_limit)}]
   }
-  return $worst
+  return $excess
 }
 
-proc size_taps {} {
-  global taps feed_ladder tap_ladder clock_slew_limit
+proc tap_fit {tap} {
+  set offset [lindex [dict get $tap key] 2]
+  lassign [offsets [lindex [dict get $tap iterms] 0]] slow fast
+  set excess [tap_slew $tap]
+  set error [expr {max(abs($slow - $offset), abs($fast - $offset)) + ($excess > 0 ? 1000 : 0)}]
+  return [list $error $slow $fast $excess]
+}
+
+proc tap_cells {tap pair} {
   set db [ord::get_db]
-  set wired {}
+  lassign $pair feed_cell tap_cell
+  [[dict get $tap feed_input] getInst] swapMaster [$db findMaster $feed_cell]
+  [[dict get $tap tap_input] getInst] swapMaster [$db findMaster $tap_cell]
+}
+
+# wires of every tap estimated again after a swap
+proc tap_wires {} {
+  global taps
+  set nets {}
   dict for {key tap} $taps {
-    dict set wired $key [concat [offsets [lindex [dict get $tap iterms] 0]] [tap_slew $tap]]
+    foreach input [list [dict get $tap feed_input] [dict get $tap tap_input]] {
+      foreach iterm [[$input getInst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
   }
-  set results {}
+  estimate_clock_nets [lmap name [dict keys $nets] {[ord::get_db_block] findNet $name}]
+}
+
+# Returns each tap's best pair with its miss and offsets. The taps must be on
+# estimated wires when it is called, and are left so.
+proc size_taps {ranks} {
+  global taps feed_ladder tap_ladder
+  set best {}
+  set ranked {}
   dict for {key tap} $taps {
-    set offset [lindex $key 2]
-    set iterm [lindex [dict get $tap iterms] 0]
-    set feed [[dict get $tap feed_input] getInst]
-    set buffer [[dict get $tap tap_input] getInst]
-    set current [list [[$feed getMaster] getName] [[$buffer getMaster] getName]]
-    set bare {}
+    dict set tap key $key
+    set current [list [[[dict get $tap feed_input] getInst] getMaster] [[[dict get $tap tap_input] getInst] getMaster]]
+    set current [lmap master $current {$master getName}]
+    dict set best $key [concat [list $current] [tap_fit $tap]]
+  }
+  dict for {key tap} $taps {
+    dict set tap key $key
+    set current [lindex [dict get $best $key] 0]
+    set trials {}
     foreach feed_cell $feed_ladder {
-      $feed swapMaster [$db findMaster $feed_cell]
       foreach tap_cell $tap_ladder {
-        $buffer swapMaster [$db findMaster $tap_cell]
-        dict set bare [list $feed_cell $tap_cell] [concat [offsets $iterm] [tap_slew $tap]]
+        tap_cells $tap [list $feed_cell $tap_cell]
+        dict set trials [list $feed_cell $tap_cell] [lrange [tap_fit $tap] 1 end]
       }
     }
-    $feed swapMaster [$db findMaster [lindex $current 0]]
-    $buffer swapMaster [$db findMaster [lindex $current 1]]
-    set correction [lmap wire [dict get $wired $key] base [concat [offsets $iterm] [tap_slew $tap]] {expr {$wire - $base}}]
-    set best {}
-    dict for {pair trial} $bare {
-      lassign [lmap value $trial shift $correction {expr {$value + $shift}}] slow fast slew
-      if {$slew > $clock_slew_limit} continue
-      set error [expr {max(abs($slow - $offset), abs($fast - $offset))}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $pair $error $slow $fast]
-      }
+    tap_cells $tap $current
+    set shift [lmap wired [lrange [dict get $best $key] 2 end] bare [lrange [tap_fit $tap] 1 end] {expr {$wired - $bare}}]
+    set offset [lindex $key 2]
+    set list {}
+    dict for {pair trial} $trials {
+      lassign [lmap value $trial delta $shift {expr {$value + $delta}}] slow fast excess
+      set error [expr {max(abs($slow - $offset), abs($fast - $offset)) + ($excess > 0 ? 1000 : 0)}]
+      lappend list [list $pair $error]
     }
-    if {$best eq ""} {
-      lassign [dict get $wired $key] slow fast
-      set best [list $current [expr {max(abs($slow - $offset), abs($fast - $offset))}] $slow $fast]
-    }
-    lassign [lindex $best 0] feed_cell tap_cell
-    $feed swapMaster [$db findMaster $feed_cell]
-    $buffer swapMaster [$db findMaster $tap_cell]
-    dict set results $key $best
+    dict set ranked $key [lrange [lsort -real -index 1 $list] 0 [expr {$ranks - 1}]]
   }
-  return $results
+  for {set rank 0} {$rank < $ranks} {incr rank} {
+    dict for {key tap} $taps {
+      tap_cells $tap [lindex [dict get $ranked $key] $rank 0]
+    }
+    tap_wires
+    dict for {key tap} $taps {
+      dict set tap key $key
+      set fit [tap_fit $tap]
+      if {[lindex $fit 0] < [lindex [dict get $best $key] 1]} {
+        dict set best $key [concat [list [lindex [dict get $ranked $key] $rank 0]] $fit]
+      }
+    }
+  }
+  dict for {key tap} $taps {
+    tap_cells $tap [lindex [dict get $best $key] 0]
+  }
+  tap_wires
+  return $best
 }
 
 # tap levels
@@ -354,7 +452,7 @@ for {set level 0} {$level < $chain_depth} {incr level} {
   }
   measure
   set start [clock seconds]
-  dict for {key fit} [size_taps] {
+  dict for {key fit} [size_taps 2] {
     set used [expr {min($level, [llength [dict get $taps $key chain]] - 1)}]
     dict set fits $key $used $fit
   }
@@ -369,13 +467,13 @@ dict for {key tap} $taps {
   }
   lassign $best level fit
   dict set taps $key level $level
-  hang_feed [dict get $taps $key] $level
-  lassign [lindex $fit 0] feed_cell tap_cell
-  [[dict get $tap feed_input] getInst] swapMaster [[ord::get_db] findMaster $feed_cell]
-  [[dict get $tap tap_input] getInst] swapMaster [[ord::get_db] findMaster $tap_cell]
+  hang_feed $tap $level
+  tap_cells $tap [lindex $fit 0]
+  puts [format "clock taps: %s on level %d, %s, missing by %.1f ps (%.1f ps at SS, %.1f ps at FF)" \
+    [lindex $key 0] $level [join [lindex $fit 0] " and "] {*}[lrange $fit 1 3]]
 }
 measure
-size_taps
+size_taps 4
 
 # branch balance
 # The balance runs once the taps hang from the tree, because a feed buffer also
@@ -385,18 +483,17 @@ set clock_ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set gated_leaf_ladder [lrange $clock_ladder 0 [lsearch $clock_ladder BUFx12f_ASAP7_75t_SL]]
 foreach level {3 2 1 0} {
+  estimate_tree
   lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder $gated_leaf_ladder \
     $clock_slew_limit] target moved count
   puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
 }
 detailed_placement
 
-# tap sizes after the balance, twice, since each pass is timed bare
-foreach pass {1 2} {
-  measure
-  size_taps
-}
+# tap sizes after the balance
 detailed_placement
+measure
+size_taps 4
 measure
 
 dict for {key tap} $taps {
@@ -446,7 +543,7 @@ close $stream
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_tree
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
 report_tns -digits 1 >> $reports/cts_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
@@ -472,7 +569,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
 # legalization
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_tree
 
 # reports
 foreach corner $repair_corners {

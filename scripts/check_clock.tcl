@@ -82,6 +82,27 @@ if {[info exists ::env(CHECK_SPEF)]} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
   set parasitics "estimated from placement, clock wires on $clock_wire_layer"
+
+  # Clock nets with a non-default rule are the trunk, which global route keeps
+  # on the top two clock layers, so they are estimated on those.
+  set trunk {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk $net
+    }
+  }
+  if {[llength $trunk]} {
+    set tech [ord::get_db_tech]
+    set top [$tech findLayer [lindex $clock_layers end]]
+    set trunk_layers [list [[$tech findRoutingLayer [expr {[$top getRoutingLevel] - 1}]] getName] [$top getName]]
+    set_wire_rc -clock -layers $trunk_layers
+    foreach net $trunk {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+    set_wire_rc -clock -layer $clock_wire_layer
+    sta::delays_invalid
+    append parasitics ", [llength $trunk] trunk nets on [join $trunk_layers { and }]"
+  }
 }
 puts "INFO $corner/parasitics: $parasitics"
 
