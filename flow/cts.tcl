@@ -215,6 +215,25 @@ proc measure {} {
   set means [register_mean core_clk]
 }
 
+# branch balance
+# The balance runs before the taps hang from the tree, since a feed buffer adds
+# only its input to the net that it hangs from, and the taps are then sized on
+# the balanced tree. Balanced after the taps, the table taps moved 3 to 4 ps
+# further from their offsets (cts-15).
+set clock_ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set gated_leaf_ladder [lrange $clock_ladder 0 [lsearch $clock_ladder BUFx12f_ASAP7_75t_SL]]
+# sign-off's limit at clock pins, held at SS inside the tree as well
+set clock_slew_limit 60
+foreach level {3 2 1 0} {
+  estimate_tree
+  lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder $gated_leaf_ladder \
+    $clock_slew_limit] target moved count
+  puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
+}
+detailed_placement
+
 # Each macro gets a tap buffer beside its clock pins and a feed buffer beside a
 # driver of the register tree, from the pair drivers above the tiles down to the
 # leaf nearest the macro. The feed buffer carries the long wire, which hung from the tree net had
@@ -321,9 +340,6 @@ dict for {key tap} $taps {
 global_connect
 
 # tap sizes
-# sign-off's limit at clock pins, held at SS inside the tree as well
-set clock_slew_limit 60
-
 # A swapped cell leaves its nets without parasitics until they are estimated
 # again. Every pair of sizes is therefore first timed bare, with the difference
 # that the wires make to the current pair added back, which ranked pairs within
@@ -338,10 +354,10 @@ set feed_slew_limit 100
 set feed_ladder {}
 set tap_ladder {}
 foreach flavour {L R} {
-  foreach size {x4f x8 x12f x24} {
+  foreach size {x4f x6f x8 x12f x16f x24} {
     lappend feed_ladder BUF${size}_ASAP7_75t_$flavour
   }
-  foreach size {x2 x4f x6f x8 x12f x16f} {
+  foreach size {x2 x3 x4f x6f x8 x12f x16f x24} {
     lappend tap_ladder BUF${size}_ASAP7_75t_$flavour
   }
 }
@@ -451,12 +467,13 @@ for {set level 0} {$level < $chain_depth} {incr level} {
     hang_feed $tap [expr {min($level, [llength [dict get $tap chain]] - 1)}]
   }
   measure
-  set start [clock seconds]
+  set misses {}
   dict for {key fit} [size_taps 2] {
     set used [expr {min($level, [llength [dict get $taps $key chain]] - 1)}]
     dict set fits $key $used $fit
+    lappend misses [format "%s %.1f/%.1f" [lindex $key 1] {*}[lrange $fit 2 3]]
   }
-  puts [format "clock taps: level %d timed in %d s" $level [expr {[clock seconds] - $start}]]
+  puts "clock taps: level $level, built at SS/FF [join $misses {, }]"
 }
 dict for {key tap} $taps {
   set best {}
@@ -472,25 +489,6 @@ dict for {key tap} $taps {
   puts [format "clock taps: %s on level %d, %s, missing by %.1f ps (%.1f ps at SS, %.1f ps at FF)" \
     [lindex $key 0] $level [join [lindex $fit 0] " and "] {*}[lrange $fit 1 3]]
 }
-measure
-size_taps 4
-
-# branch balance
-# The balance runs once the taps hang from the tree, because a feed buffer also
-# loads the net that it hangs from.
-set clock_ladder {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set gate_ladder {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
-set gated_leaf_ladder [lrange $clock_ladder 0 [lsearch $clock_ladder BUFx12f_ASAP7_75t_SL]]
-foreach level {3 2 1 0} {
-  estimate_tree
-  lassign [balance_clock_tree [dict get $core_drivers $level] $clock_ladder $gate_ladder $gated_leaf_ladder \
-    $clock_slew_limit] target moved count
-  puts [format "clock tree balance: level %d, %d of %d drivers resized toward %.1f ps" $level $moved $count $target]
-}
-detailed_placement
-
-# tap sizes after the balance
 detailed_placement
 measure
 size_taps 4
