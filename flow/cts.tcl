@@ -343,9 +343,10 @@ global_connect
 # A swapped cell leaves its nets without parasitics until they are estimated
 # again. Every pair of sizes is therefore first timed bare, with the difference
 # that the wires make to the current pair added back, which ranked pairs within
-# a few ps but left one ring tap 11 ps off its value (cts-13). The best ranked
-# pairs of all taps are then timed on estimated wires, one rank at a time, and
-# each tap keeps the pair that misses least, the current one included. A pair
+# a few ps but left one ring tap 11 ps off its value (cts-13). The six best
+# ranked pairs of all taps are then timed on estimated wires, one rank at a
+# time, and each tap keeps the pair that misses least, the current one
+# included. With two ranks in the level survey, lbuf stayed 15.7 ps off (cts-16). A pair
 # that takes a slew over its limit at SS is taken only if every pair does. The
 # macro pins are held to sign-off's clock-pin limit. The tap buffer's input is
 # no clock pin, and the feed wire of up to 130 um gave 64 ps there with a
@@ -468,7 +469,7 @@ for {set level 0} {$level < $chain_depth} {incr level} {
   }
   measure
   set misses {}
-  dict for {key fit} [size_taps 2] {
+  dict for {key fit} [size_taps 6] {
     set used [expr {min($level, [llength [dict get $taps $key chain]] - 1)}]
     dict set fits $key $used $fit
     lappend misses [format "%s %.1f/%.1f" [lindex $key 1] {*}[lrange $fit 2 3]]
@@ -491,7 +492,7 @@ dict for {key tap} $taps {
 }
 detailed_placement
 measure
-size_taps 4
+size_taps 6
 measure
 
 dict for {key tap} $taps {
