@@ -391,36 +391,55 @@ module dpa_label_graph
   end
 
   // a droplet whose latest pixel lies 66 beats back can gain no more pixels and closes
-  logic [13:0] position;
   logic [13:0] coming;
   logic        pass_active;
-  logic [13:0] pass_position;
+  logic [6:0]  pass_position;
   logic        pass_active_next;
-  logic [13:0] pass_position_next;
+  logic [6:0]  pass_position_next;
   logic        check_valid_next;
-  logic [13:0] check_position_next;
+  logic [6:0]  check_position_next;
 
-  assign position = {decided_row, decided_beat};
   assign coming = {row, beat};
 
-  // after the last row the checker runs one more row on its own
+  // Beats of row 255 that labeled a segment. The pass after that row checks only
+  // these, so that the labels of row 255 come back while row 0 of a following frame
+  // starts its own droplets, and in column order, which the count-map writes of the
+  // closes rely on. Each beat is cleared as the pass checks it.
+  logic [63:0] last_beats;
+  logic [63:0] last_beats_next;
+  logic [63:0] last_lowest;
+
+  assign last_lowest = last_beats & ~below(last_beats);
+
+  // after the last row the checker takes beats 62 and 63 of row 254, then the marked beats
   always_comb begin
     pass_active_next = pass_active;
     pass_position_next = pass_position;
-    if (decided_advance && position == 14'h3fff) begin
+    last_beats_next = last_beats;
+    if (decided_advance && decided_row == 8'd255 && (decided_port_valid[0] || decided_port_valid[1]))
+      last_beats_next[decided_beat] = 1'b1;
+    if (frame_end) begin
       pass_active_next = 1'b1;
-      pass_position_next = 14'h3fff - 14'd65;
+      pass_position_next = {1'b0, 6'd62};
     end else if (pass_active) begin
-      pass_active_next = pass_position != 14'h3fff;
-      pass_position_next = pass_position + 14'd1;
+      if (pass_position == {1'b0, 6'd62}) begin
+        pass_position_next = {1'b0, 6'd63};
+      end else begin
+        pass_active_next = last_beats != 64'd0;
+        pass_position_next = {1'b1, encode(last_lowest)};
+        last_beats_next = last_beats & ~last_lowest;
+      end
     end
-    if (decided_rst)
+    if (decided_rst) begin
       pass_active_next = 1'b0;
+      last_beats_next = 64'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
     pass_active <= pass_active_next;
     pass_position <= pass_position_next;
+    last_beats <= last_beats_next;
   end
 
   // the check of the next cycle, from the beat being decided now
@@ -430,7 +449,7 @@ module dpa_label_graph
       check_position_next = pass_position_next;
     end else begin
       check_valid_next = advance && coming >= 14'd66;
-      check_position_next = coming - 14'd66;
+      check_position_next = 7'(coming - 14'd66);
     end
   end
 
@@ -445,7 +464,7 @@ module dpa_label_graph
     (* keep *)
     always_ff @(posedge clk) begin
       check_valid[g] <= check_valid_next;
-      check_position[g] <= check_position_next[6:0];
+      check_position[g] <= check_position_next;
     end
   end
 
