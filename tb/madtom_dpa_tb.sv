@@ -628,7 +628,7 @@ module madtom_dpa_tb;
     endfunction
 
     // Singles on the right of row 255 of one frame, and on the left of row 0 of the next, so
-    // that no label that the closing pass of row 255 returns comes in time for row 0.
+    // that row 0 starts its droplets while row 255 still holds its labels.
     static function void make_boundary_pair(input int slot, input config_t settings,
                                             input int held, input int started);
       int charge;
@@ -1580,33 +1580,49 @@ module madtom_dpa_tb;
       expect_counters(frames);
     endtask
 
-    // Labels held at the end of row 255 and runs started by row 0 of the next frame, at the
-    // limit of 128 and one over it, where exactly one run is dropped and its word flagged.
+    // Labels held at the end of row 255 and runs started by row 0 of the next frame. The pass
+    // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
+    // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
+    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words.
     static task run_frame_boundary();
+      reset_both();
+      expect_boundary(64, 64, 0, 0);
+      expect_boundary(65, 64, 0, 0);
+      expect_boundary(73, 64, 0, 0);
+      expect_boundary(74, 64, 1, 1);
+      expect_boundary(128, 128, 32, 15);
+    endtask
+
+    // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
+    static task expect_boundary(input int held, input int started, input int beats,
+                                input int words);
       int id;
+      int flagged;
       logic [31:0] dropped;
 
-      reset_both();
+      csr_write(REG_STATUS_CLEAR, 32'd1);
       dense_words_seen = 0;
-      make_boundary_pair(2, MERGE_CONFIG, 64, 64);
+      make_boundary_pair(2, MERGE_CONFIG, held, started);
       play_frame(2, 0, id);
-      play_frame(3, 0, id);
+      play_frame(3, 0, id, beats != 0);
       wait_quiet();
-      expect_counters(2);
 
-      make_boundary_pair(2, MERGE_CONFIG, 65, 64);
-      play_frame(2, 0, id, 1);
-      play_frame(3, 0, id, 1);
-      wait_quiet();
-      if (dense_words_seen != 1)
-        error($sformatf("%0d words flagged over the frame boundary limit, expected 1",
-                        dense_words_seen));
+      flagged = 0;
+      for (int word = 0; word < 16; word++)
+        flagged += int'(frame_dense[word]);
+      if (dense_words_seen != words || flagged != words)
+        error($sformatf("%0d and %0d singles: %0d words flagged, %0d of them in row 0, expected %0d",
+                        held, started, dense_words_seen, flagged, words));
       csr_read(REG_DROPPED_RUNS, dropped);
-      if (dropped != 1)
-        error($sformatf("DROPPED_RUNS is %0d over the frame boundary limit, expected 1", dropped));
-      expect_register(REG_FRAMES_DONE, 4);
-      expect_register(REG_DENSE_WORDS, 1);
+      if (dropped != beats)
+        error($sformatf("%0d and %0d singles: DROPPED_RUNS is %0d, expected %0d", held, started,
+                        dropped, beats));
+      $display("frame boundary, %0d and %0d singles: DROPPED_RUNS %0d, %0d words flagged", held,
+               started, dropped, dense_words_seen);
+      expect_register(REG_FRAMES_DONE, 2);
+      expect_register(REG_DENSE_WORDS, words);
       expect_register(REG_DEADLINE_CUTS, 0);
+      expect_register(REG_LATE_WRITES, 0);
     endtask
 
     static task run_frame_edges();
