@@ -1583,7 +1583,8 @@ module madtom_dpa_tb;
     // Labels held at the end of row 255 and runs started by row 0 of the next frame. The pass
     // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
     // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
-    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words.
+    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words, unless
+    // 64 idle cycles leave time for all 128 closes.
     static task run_frame_boundary();
       reset_both();
       expect_boundary(64, 64, 0, 0);
@@ -1591,11 +1592,12 @@ module madtom_dpa_tb;
       expect_boundary(73, 64, 0, 0);
       expect_boundary(74, 64, 1, 1);
       expect_boundary(128, 128, 32, 15);
+      expect_boundary(128, 128, 0, 0, 64);
     endtask
 
     // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
     static task expect_boundary(input int held, input int started, input int beats,
-                                input int words);
+                                input int words, input int gap = 0);
       int id;
       int flagged;
       logic [31:0] dropped;
@@ -1604,21 +1606,21 @@ module madtom_dpa_tb;
       dense_words_seen = 0;
       make_boundary_pair(2, MERGE_CONFIG, held, started);
       play_frame(2, 0, id);
-      play_frame(3, 0, id, beats != 0);
+      play_frame(3, gap, id, beats != 0);
       wait_quiet();
 
       flagged = 0;
       for (int word = 0; word < 16; word++)
         flagged += int'(frame_dense[word]);
       if (dense_words_seen != words || flagged != words)
-        error($sformatf("%0d and %0d singles: %0d words flagged, %0d of them in row 0, expected %0d",
-                        held, started, dense_words_seen, flagged, words));
+        error($sformatf("%0d and %0d singles, gap %0d: %0d words flagged, %0d of them in row 0, expected %0d",
+                        held, started, gap, dense_words_seen, flagged, words));
       csr_read(REG_DROPPED_RUNS, dropped);
       if (dropped != beats)
-        error($sformatf("%0d and %0d singles: DROPPED_RUNS is %0d, expected %0d", held, started,
-                        dropped, beats));
-      $display("frame boundary, %0d and %0d singles: DROPPED_RUNS %0d, %0d words flagged", held,
-               started, dropped, dense_words_seen);
+        error($sformatf("%0d and %0d singles, gap %0d: DROPPED_RUNS is %0d, expected %0d", held,
+                        started, gap, dropped, beats));
+      $display("frame boundary, %0d and %0d singles, gap %0d: DROPPED_RUNS %0d, %0d words flagged",
+               held, started, gap, dropped, dense_words_seen);
       expect_register(REG_FRAMES_DONE, 2);
       expect_register(REG_DENSE_WORDS, words);
       expect_register(REG_DEADLINE_CUTS, 0);
