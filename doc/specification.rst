@@ -145,7 +145,7 @@ New labels alternate between the even and odd free sets. Each parity keeps four 
 
 When no label is free, or the table queue has no room for all of a beat's operations, the beat's segments are dropped: their pixels are stored as dropped in the label buffer, their word is flagged dense, and each droplet that they touch, or that later touches them, becomes dense.
 
-The labels of row 255 return only through the closing pass after that row, which runs beside row 0 of a frame that follows back to back. Row 0 therefore starts its droplets with the labels that the previous frame left free. The labels held at the end of row 255 (one for each live droplet, and any that the label buffer still refers to) and the droplets that row 0 starts before the pass returns a label must number at most 128. A run beyond that limit is dropped as above, so its word is flagged dense and counted in DROPPED_RUNS. For example, 64 singles at the right end of row 255 followed by 64 singles at the left end of row 0 lose nothing, while 65 and 64 drop one single of row 0 (``+test=exhaust``). A frame of single pixels on every other column of row 255 holds all 128 labels, so every droplet that row 0 of the next frame starts ahead of the pass is dropped.
+The labels of row 255 come back through the pass that follows that row (see Closing), beside row 0 of a frame that follows back to back. The label buffer releases them at the end of row 255, so each is free once its close has been pushed into the table queue, and the pass makes these closes due from the third cycle after the last beat, at most two a cycle. While both parities have two or more free labels, closes take only the places that the beat leaves free (see below). A row 0 that labels two runs in every beat keeps the queue full after the first 9 closes, so it can start 9 droplets more than row 255 left labels free, and later closes take their places from its runs once labels run short. A run that finds no label or no room is dropped as above, so its word is flagged dense and counted in DROPPED_RUNS. With singles on the even columns at the right end of row 255 and at the left end of row 0, 73 and 64 lose nothing and 74 and 64 drop exactly one single of row 0. With 128 and 128, row 0 drops runs in 32 beats, over 15 words, and DROPPED_RUNS reads 32. The same rows with 64 idle cycles between the frames lose nothing, because the queue then serves the 128 closes before row 0 needs their labels (``+test=exhaust``).
 
 Droplet data live in u_ltab_mem0 (even labels) and u_ltab_mem1 (odd labels), one 64-bit entry per label:
 
@@ -169,7 +169,7 @@ Each bank runs a pipeline of four stages: issue, read, combine and write. The re
 Closing
 ~~~~~~~
 
-A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. After row 255 the checker runs one more row on its own counter. That row may overlap rows 0 and 1 of the next frame, and it ends at most 67 cycles after the last beat, before the next frame's first possible close at 68 cycles. The checker compares the row parity and the beat of each root's latest pixel, so the pass after row 255, which reaches beats 62 and 63 before the next frame's row 1 passes beat 1, never matches a label of the next frame. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
+A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. After row 255 the checker makes one more pass on its own counter, which overlaps row 0 of a following frame. It checks beats 62 and 63 of row 254 in the first two cycles after the last beat, and then, one a cycle and lowest first, only those beats of row 255 that labeled a segment, which a register of 64 bits marks during that row. A beat holds the latest pixel of at most two roots, so the pass makes closes due at the rate that the scanner takes them and in column order, as inside a frame, which the count-map writes of single-pixel droplets rely on. It ends no later than a pass over every beat would, at most 67 cycles after the last beat, before the next frame's first possible close at 68 cycles. The checker compares the row parity and the beat of each root's latest pixel, so the pass, which reaches every beat of row 255 before the next frame's row 1 does, never matches a label of the next frame. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
 
 A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows. A CLOSE is therefore issued after every earlier operation on its root. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
 
