@@ -95,8 +95,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R17
      - When a frame's last row holds close to 128 live labels and the next frame follows back to back, the closing pass of row 255 and row 0 of the new frame share the table queue, the row-255 labels free too slowly and row 0 drops runs (72 runs from a frame of rated single pixels followed by a frame of blocks, in the labeler's unit harness).
      - Moderate
-     - The case is beyond the 128 labels of the hand-off sheet. Row 255 still holds its labels when row 0 starts new droplets, and they return only as the closing pass reads their droplets out of the table, at most two a cycle. The specification (Labeling) states the limit: the labels held at the end of row 255 and the droplets that row 0 starts before the pass returns a label number at most 128, and runs beyond it are dropped and flagged dense. With the labeler of ee26c42 the pair above drops 62 runs, all flagged.
-     - ``+test=exhaust``: after its stress pair, 64 singles on row 255 followed by 64 on row 0 give no flag, and 65 followed by 64 drop exactly one run, with one word flagged and DROPPED_RUNS 1.
+     - The case is beyond the 128 labels of the hand-off sheet. Row 255 still holds its labels when row 0 starts new droplets, and they return only as the closing pass reads their droplets out of the table, at most two a cycle. The specification (Labeling) states the limit, which the pass of R19 raised, and runs beyond it are dropped and flagged dense. With the labeler of ee26c42 the pair above drops 62 runs, all flagged.
+     - ``+test=exhaust``: after its stress pair, the frame pairs of R19.
    * - R18
      - The label graph as built holds about 7,400 flip-flops and 70,000 cells, and its beat loop, from the window's roots through the merge decision to the state of all 128 labels, misses 1.25 ns by 379 to 651 ps after placement.
      - Serious
@@ -105,8 +105,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R19
      - The frame-boundary limit of R17 is reached by sparse frames. 65 one-photon singles on the even columns 126 to 254 of row 255, followed back to back by 64 singles on the even columns 0 to 126 of row 0, hold 129 labels before the closing pass returns one, so one single of row 0 is dropped and its word flagged, in frames of about 0.001 photons per pixel. Inside a frame the same two rows cannot drop anything.
      - Moderate
-     - Proposed, not made: every droplet still live after row 255 closes, and row 0 reads no labels, so all of them can be marked closed in the cycle after the last beat and row 255's label references released when row 0 starts. About 12 labels would come back in the first cycles of row 0 and nothing would drop in this case, while 128 singles followed by 128 would still drop about half of row 0. The limit is to be stated in the interface's Counts and in the integration notes.
-     - Open (signoff/pending, frame_boundary_drops). ``+test=exhaust`` checks the limit as now specified (65 and 64 drop exactly one run).
+     - The pass after row 255 checks beats 62 and 63 of row 254 and then only the beats of row 255 that labeled a segment, so the first closes are due in the third cycle after the last beat, in column order. The label buffer already released row 255's labels at the frame end. The proposal to mark every live droplet closed at once was tried in simulation (run 2026-12-26-frame-2) and not taken, because it hands the closes to the scanner in label order, so the two close lanes write distant words, and 128 one-photon droplets of 4 rows ending on row 255 lost 18 lane writes and flagged 16 words once an earlier frame pair had rotated the labels. Row 0 can now start 9 droplets more than row 255 left labels free before its own operations fill the table queue, so 65 and 64 lose nothing and 74 and 64 drop one run. Denser pairs drop more than before, because the early closes raise the queue's level for the rest of row 0. 96 and 96 drop runs in 23 beats against 15, 112 and 112 in 39 against 24, while 128 and 128 stay at 32 (run 2026-12-26-frame-2). The specification (Labeling, Closing), the interface (Counts) and the integration notes state the limit.
+     - ``+test=exhaust``: 64, 65 and 73 singles against 64 give no flag, 74 against 64 drop exactly one run and flag one word, 128 against 128 drop runs in exactly 32 beats over 15 words of row 0, and the same with 64 idle cycles between the frames drop nothing (run 2026-12-26-frame-3). The remaining limit is open (signoff/pending, frame_boundary_drops).
    * - R20
      - The macro grid holds 2% only where M8 straps of both supplies cross near each end of a macro. A fakeregfile whose end pin rows fall about 10.5 um from the nearest stack, which the floorplan does not exclude, drops by hand estimate 13.8 mV on VDD and 14.7 mV on VSS at 6.4 mW with four straps, against 14 mV.
      - Moderate
