@@ -648,6 +648,22 @@ module madtom_dpa_tb;
       end
     endfunction
 
+    // One-photon droplets of 4 rows on every even column of rows 252 to 255, with their peaks
+    // on the four rows in turn, so that the pass after row 255 closes 128 of them at two a
+    // cycle and their peak writes spread over 64 count-map words. The close lanes keep up
+    // only while the closes come in column order.
+    static function void make_last_band(input int slot, input config_t settings);
+      int peak;
+      clear_slot(slot, "rows 252 to 255 of 128 vertical droplets");
+      slot_config[slot] = settings;
+      for (int droplet = 0; droplet < 128; droplet++) begin
+        peak = 252 + droplet % 4;
+        for (int row = 252; row < 256; row++)
+          put_pixel(slot, row, 2 * droplet, (row == peak) ? 400 : 200);
+        set_count(slot, peak, 2 * droplet, 1);
+      end
+    endfunction
+
     // Each droplet of the window frame starts as two in its third row: A, which comes down
     // from the two rows above, and a pixel Y that the next pixel X joins to A, so that Y's
     // word holds two labels. In the last row a segment absorbs that droplet into a single
@@ -1584,7 +1600,8 @@ module madtom_dpa_tb;
     // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
     // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
     // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words, unless
-    // 64 idle cycles leave time for all 128 closes.
+    // 64 idle cycles leave time for all 128 closes. 64 and 128 drop runs in 23 beats after
+    // these pairs. The last band then checks that the pass closes in column order.
     static task run_frame_boundary();
       reset_both();
       expect_boundary(64, 64, 0, 0);
@@ -1593,6 +1610,26 @@ module madtom_dpa_tb;
       expect_boundary(74, 64, 1, 1);
       expect_boundary(128, 128, 32, 15);
       expect_boundary(128, 128, 0, 0, 64);
+      expect_boundary(64, 128, 23, 7);
+      expect_last_band();
+    endtask
+
+    // After the pairs above the label pools no longer run in column order, so closing the
+    // last band in label order would split the two lanes over distant words.
+    static task expect_last_band();
+      int id;
+      csr_write(REG_STATUS_CLEAR, 32'd1);
+      dense_words_seen = 0;
+      make_last_band(2, MERGE_CONFIG);
+      play_frame(2, 0, id);
+      wait_quiet();
+      $display("last band: %0d words flagged", dense_words_seen);
+      expect_register(REG_FRAMES_DONE, 1);
+      expect_register(REG_DENSE_WORDS, 0);
+      expect_register(REG_DROPPED_RUNS, 0);
+      expect_register(REG_LATE_WRITES, 0);
+      if (dense_words_seen != 0)
+        error($sformatf("last band: %0d words flagged", dense_words_seen));
     endtask
 
     // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
