@@ -628,7 +628,7 @@ module madtom_dpa_tb;
     endfunction
 
     // Singles on the right of row 255 of one frame, and on the left of row 0 of the next, so
-    // that no label that the closing pass of row 255 returns comes in time for row 0.
+    // that row 0 starts its droplets while row 255 still holds its labels.
     static function void make_boundary_pair(input int slot, input config_t settings,
                                             input int held, input int started);
       int charge;
@@ -645,6 +645,22 @@ module madtom_dpa_tb;
         charge = 900 + probe_charge(0, single) % 200;
         put_pixel(slot + 1, 0, 2 * single, charge);
         set_count(slot + 1, 0, 2 * single, photon_count(charge, settings));
+      end
+    endfunction
+
+    // One-photon droplets of 4 rows on every even column of rows 252 to 255, with their peaks
+    // on the four rows in turn, so that the pass after row 255 closes 128 of them at two a
+    // cycle and their peak writes spread over 64 count-map words. The close lanes keep up
+    // only while the closes come in column order.
+    static function void make_last_band(input int slot, input config_t settings);
+      int peak;
+      clear_slot(slot, "rows 252 to 255 of 128 vertical droplets");
+      slot_config[slot] = settings;
+      for (int droplet = 0; droplet < 128; droplet++) begin
+        peak = 252 + droplet % 4;
+        for (int row = 252; row < 256; row++)
+          put_pixel(slot, row, 2 * droplet, (row == peak) ? 400 : 200);
+        set_count(slot, peak, 2 * droplet, 1);
       end
     endfunction
 
@@ -1580,33 +1596,72 @@ module madtom_dpa_tb;
       expect_counters(frames);
     endtask
 
-    // Labels held at the end of row 255 and runs started by row 0 of the next frame, at the
-    // limit of 128 and one over it, where exactly one run is dropped and its word flagged.
+    // Labels held at the end of row 255 and runs started by row 0 of the next frame. The pass
+    // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
+    // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
+    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words, unless
+    // 64 idle cycles leave time for all 128 closes. 64 and 128 drop runs in 23 beats after
+    // these pairs. The last band then checks that the pass closes in column order.
     static task run_frame_boundary();
+      reset_both();
+      expect_boundary(64, 64, 0, 0);
+      expect_boundary(65, 64, 0, 0);
+      expect_boundary(73, 64, 0, 0);
+      expect_boundary(74, 64, 1, 1);
+      expect_boundary(128, 128, 32, 15);
+      expect_boundary(128, 128, 0, 0, 64);
+      expect_boundary(64, 128, 23, 7);
+      expect_last_band();
+    endtask
+
+    // After the pairs above the label pools no longer run in column order, so closing the
+    // last band in label order would split the two lanes over distant words.
+    static task expect_last_band();
       int id;
+      csr_write(REG_STATUS_CLEAR, 32'd1);
+      dense_words_seen = 0;
+      make_last_band(2, MERGE_CONFIG);
+      play_frame(2, 0, id);
+      wait_quiet();
+      $display("last band: %0d words flagged", dense_words_seen);
+      expect_register(REG_FRAMES_DONE, 1);
+      expect_register(REG_DENSE_WORDS, 0);
+      expect_register(REG_DROPPED_RUNS, 0);
+      expect_register(REG_LATE_WRITES, 0);
+      if (dense_words_seen != 0)
+        error($sformatf("last band: %0d words flagged", dense_words_seen));
+    endtask
+
+    // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
+    static task expect_boundary(input int held, input int started, input int beats,
+                                input int words, input int gap = 0);
+      int id;
+      int flagged;
       logic [31:0] dropped;
 
-      reset_both();
+      csr_write(REG_STATUS_CLEAR, 32'd1);
       dense_words_seen = 0;
-      make_boundary_pair(2, MERGE_CONFIG, 64, 64);
+      make_boundary_pair(2, MERGE_CONFIG, held, started);
       play_frame(2, 0, id);
-      play_frame(3, 0, id);
+      play_frame(3, gap, id, beats != 0);
       wait_quiet();
-      expect_counters(2);
 
-      make_boundary_pair(2, MERGE_CONFIG, 65, 64);
-      play_frame(2, 0, id, 1);
-      play_frame(3, 0, id, 1);
-      wait_quiet();
-      if (dense_words_seen != 1)
-        error($sformatf("%0d words flagged over the frame boundary limit, expected 1",
-                        dense_words_seen));
+      flagged = 0;
+      for (int word = 0; word < 16; word++)
+        flagged += int'(frame_dense[word]);
+      if (dense_words_seen != words || flagged != words)
+        error($sformatf("%0d and %0d singles, gap %0d: %0d words flagged, %0d of them in row 0, expected %0d",
+                        held, started, gap, dense_words_seen, flagged, words));
       csr_read(REG_DROPPED_RUNS, dropped);
-      if (dropped != 1)
-        error($sformatf("DROPPED_RUNS is %0d over the frame boundary limit, expected 1", dropped));
-      expect_register(REG_FRAMES_DONE, 4);
-      expect_register(REG_DENSE_WORDS, 1);
+      if (dropped != beats)
+        error($sformatf("%0d and %0d singles, gap %0d: DROPPED_RUNS is %0d, expected %0d", held,
+                        started, gap, dropped, beats));
+      $display("frame boundary, %0d and %0d singles, gap %0d: DROPPED_RUNS %0d, %0d words flagged",
+               held, started, gap, dropped, dense_words_seen);
+      expect_register(REG_FRAMES_DONE, 2);
+      expect_register(REG_DENSE_WORDS, words);
       expect_register(REG_DEADLINE_CUTS, 0);
+      expect_register(REG_LATE_WRITES, 0);
     endtask
 
     static task run_frame_edges();
