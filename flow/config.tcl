@@ -95,9 +95,8 @@ set signal_wire_rc {0.04201 0.22532}
 
 # clock tree
 set clock_wire_layer M5
-# Each scheduled macro has a buffer of its own, about 15 ps at SS, tapped from the tree.
+# first size of each scheduled macro's tap buffer, which the tree stage resizes
 set clock_tap_buffer BUFx8_ASAP7_75t_L
-set tap_delay 15
 
 # Setup is repaired at SS and hold at SS and FF. The clock checks load SS, TT and
 # FF one at a time. The macros have one view, which serves every corner.
