@@ -98,7 +98,7 @@ cnt_dense is high on the four beats of each count-map word (16 pixels of one row
 
 A run is dropped when no label is free for it or when the table queue has no room for its beat's operations (specification, section Labeling). While either parity has fewer than two free labels, due closes take places in the table queue ahead of the beat, because only closes return labels. A run that joins live droplets, and so needs no new label, can then be dropped for want of room. For example, after a row of 128 single pixels has taken every label, a next row with a joining run under every other beat from 30 to 60 drops some of those runs, since the singles between them close at the same time. Only the joining runs are dropped, and only the words of the joins and of the singles that they touch are flagged. While both parities have two or more free labels, closes leave three places free for the beat.
 
-Frames that follow back to back share the labels at their boundary. Row 0 of the new frame starts its droplets while those of row 255 of the old frame are still closing, so runs of row 0 can be dropped once the two rows together hold more droplets than the 128 labels, even in a frame of about 0.002 photons per pixel. The specification (section Labeling) gives the limit and the gap between frames that avoids it in its examples.
+Frames that follow back to back share the labels at their boundary. Row 0 of the new frame starts its droplets while those of row 255 of the old frame are still closing, so runs of row 0 can be dropped once the two rows together hold more droplets than the 128 labels, even in a frame of about 0.002 photons per pixel. The specification (section Labeling) gives the limit, with examples of pairs of rows that lose nothing and a gap between frames that avoids it.
 
 Register port
 -------------

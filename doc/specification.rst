@@ -169,7 +169,7 @@ Each bank runs a pipeline of four stages: issue, read, combine and write. The re
 Closing
 ~~~~~~~
 
-A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. After row 255 the checker makes one more pass on its own counter, which overlaps row 0 of a following frame. It checks beats 62 and 63 of row 254 in the first two cycles after the last beat, and then, one a cycle and lowest first, only those beats of row 255 that labeled a segment, which a register of 64 bits marks during that row. A beat holds the latest pixel of at most two roots, so the pass makes closes due at the rate that the scanner takes them and in column order, as inside a frame, which the count-map writes of single-pixel droplets rely on. It ends no later than a pass over every beat would, at most 67 cycles after the last beat, before the next frame's first possible close at 68 cycles. The checker compares the row parity and the beat of each root's latest pixel, so the pass, which reaches every beat of row 255 before the next frame's row 1 does, never matches a label of the next frame. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
+A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. After row 255 the checker makes one more pass on its own counter, which overlaps row 0 of a following frame. It checks beats 62 and 63 of row 254 in the first two cycles after the last beat, and then, one a cycle and lowest first, only those beats of row 255 that labeled a segment, which a register of 64 bits marks during that row. A beat holds the latest pixel of at most two roots, so the pass makes closes due at the rate that the scanner takes them and in column order, as inside a frame, which the direct count-map writes of the close lanes rely on. It ends no later than a pass over every beat would, at most 67 cycles after the last beat, before the next frame's first possible close at 68 cycles. The checker compares the row parity and the beat of each root's latest pixel, so the pass, which reaches every beat of row 255 before the next frame's row 1 does, never matches a label of the next frame. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
 
 A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows. A CLOSE is therefore issued after every earlier operation on its root. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
 
