@@ -106,7 +106,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - The frame-boundary limit of R17 is reached by sparse frames. 65 one-photon singles on the even columns 126 to 254 of row 255, followed back to back by 64 singles on the even columns 0 to 126 of row 0, hold 129 labels before the closing pass returns one, so one single of row 0 is dropped and its word flagged, in frames of about 0.001 photons per pixel. Inside a frame the same two rows cannot drop anything.
      - Moderate
      - The pass after row 255 checks beats 62 and 63 of row 254 and then only the beats of row 255 that labeled a segment, so the first closes are due in the third cycle after the last beat, in column order. The label buffer already released row 255's labels at the frame end. The proposal to mark every live droplet closed at once was tried in simulation (run 2026-12-26-frame-2) and not taken, because it hands the closes to the scanner in label order, so the two close lanes write distant words, and 128 one-photon droplets of 4 rows ending on row 255 lost 18 lane writes and flagged 16 words once an earlier frame pair had rotated the labels. Row 0 can now start 9 droplets more than row 255 left labels free before its own operations fill the table queue, so 65 and 64 lose nothing and 74 and 64 drop one run. Denser pairs drop more than before, because the early closes raise the queue's level for the rest of row 0. 96 and 96 drop runs in 23 beats against 15, 112 and 112 in 39 against 24, while 128 and 128 stay at 32 (run 2026-12-26-frame-2). The specification (Labeling, Closing), the interface (Counts) and the integration notes state the limit.
-     - ``+test=exhaust``: 64, 65 and 73 singles against 64 give no flag, 74 against 64 drop exactly one run and flag one word, 128 against 128 drop runs in exactly 32 beats over 15 words of row 0, and the same with 64 idle cycles between the frames drop nothing (run 2026-12-26-frame-3). The remaining limit is open (signoff/pending, frame_boundary_drops).
+     - ``+test=exhaust``: 64, 65 and 73 singles against 64 give no flag, 74 against 64 drop exactly one run and flag one word, 128 against 128 drop runs in exactly 32 beats over 15 words of row 0, and the same with 64 idle cycles between the frames drop nothing. After these pairs, 128 one-photon droplets of 4 rows ending on row 255 must flag nothing, which closing every live droplet at once fails (runs 2026-12-26-frame-3 and -frame-8). The remaining limit is open (signoff/pending, frame_boundary_drops).
    * - R20
      - The macro grid holds 2% only where M8 straps of both supplies cross near each end of a macro. A fakeregfile whose end pin rows fall about 10.5 um from the nearest stack, which the floorplan does not exclude, drops by hand estimate 13.8 mV on VDD and 14.7 mV on VSS at 6.4 mW with four straps, against 14 mV.
      - Moderate
