@@ -127,7 +127,7 @@ Address Name             Access Reset value  Contents
 0x20    STATUS           RO     0            Core status, see below
 0x24    FRAMES_DONE      RO     0            Frames taken since the last clear, 16 bits, wrapping
 0x28    DENSE_WORDS      RO     0            Count-map words output with cnt_dense, 16 bits, saturating
-0x2C    DROPPED_RUNS     RO     0            Runs of pixels that could not be labeled, 16 bits, saturating
+0x2C    DROPPED_RUNS     RO     0            Beats in which a run of pixels could not be labeled (one count a beat, even when both runs drop), 16 bits, saturating
 0x30    DEADLINE_CUTS    RO     0            Droplets not completely placed by their deadline, 16 bits, saturating
 0x34    LATE_WRITES      RO     0            Count-map writes discarded because their word had already been read out, 16 bits, saturating
 0x38    FRAMING_ERRORS   RO     0            Framing errors, 16 bits, saturating
