@@ -6,20 +6,30 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 Release 1.2 (44d1283) is signed off by the sign-off command: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-10), on the routed, filled GDS of route-13 and eco-10, built by `make signoff` in a clean clone from the RTL frozen at 81f0af7. Setup at SS is +24.4 ps and the closest hold is +0.05 ps in shift at FF (transfer_set[45] to config_latest[45]). Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (69.9 mW) and IR drop (0.86% and 1.37%) pass. The eco stage closed setup in two rounds, by buffering the far loads of detoured nets on failing paths ahead of setup repair (run far-1), on four threads without jemalloc, since setup repair crashed inside the tool on six threads with it (eco-9).
 
-The block's own checks do not all pass yet, so the closure is not complete. The clock check passes 15 of 21 items: core_clk insertion is 396.6 ps at SS against 350 ps, skew 105.7, 100.6 and 99.7 ps at SS, TT and FF against 80 ps, and two schedule groups miss (lbuf at SS, table at FF). The merge_rate frame fails on the release 1.2 database and passes on the RTL of 47f1aad (run 2026-12-26-table-4), and the four-state check passes on the RTL only. The floorplan, cell, scan shift and four-state RTL checks pass. The flow at the tip has a reworked clock tree (tiles fed in pairs, a balance step that measures on a like-for-like estimate, taps below the tile level) that cut the skew at the tree stage from 87.0 to 54.3 ps at SS (cts-12) but has not been routed, and the RTL of 47f1aad has not been through the flow, so `make signoff` at the tip rebuilds from synthesis and its result is not yet known. Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+On the release 1.2 database the block's own checks do not all pass, so the closure is not complete. The clock check passes 15 of 21 items there: core_clk insertion is 396.6 ps at SS against 350 ps, skew 105.7, 100.6 and 99.7 ps at SS, TT and FF against 80 ps, and two schedule groups miss (lbuf at SS, table at FF). The merge_rate frame fails, and the four-state check passes on the RTL only. The floorplan, cell and scan shift checks pass.
 
-The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and the west and east buses have port registers. Later commits change the testbench, documents and flow only, except 47f1aad, which changes the label table's queue and the parity of new labels because the merge_rate frame dropped runs within the rated load (specification, section Labeling). Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
+The tip carries the fixes for those misses, and has been through placement only (place-18), so `make signoff` at the tip rebuilds from synthesis and its result is not yet known.
+
+- The label queue folds an addition into the one queued before it for the same label, and a new label takes the other parity than the last root of its row (47f1aad). The merge_rate frame drops nothing (table-4), and passes on the tip's RTL.
+- Two registers without reset that the RTL reads only under a valid bit load zero when invalid, and each scan chain ends on a register that reset clears (fff7859, cf3404c). The four-state check passes on the RTL, the synthesized netlist and the placed netlist (four-state-3 and -5).
+- After row 255 the closing pass visits only the beats that labeled a segment, in column order (6a115c4, design review R19). 65 and 64 singles across the frame boundary now lose nothing, and the limit moves to 74 and 64 (frame-3).
+- Each SRAM clock tap has a feed buffer beside a tree driver, leaf groups are cut at macro edges, and the trunk and feed nets run on M6 and M7 with double spacing (0a8132a to 853ec61). At the tree stage every clock item passes: SS insertion 329.0 ps, skew 36.8, 31.4 and 30.4 ps, each schedule group within 8.3 ps (cts-17). The paired-tile tree before it passed the skew once routed but missed the insertion by 37.8 ps (route-14), so the routed figures of the new tree decide.
+- The eco stage's shift session buffers every handshake endpoint under 5 ps of shift hold, not only misses (shift-1), and the stage runs up to three rounds.
+
+Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
+
+The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and the west and east buses have port registers) and is frozen again at ec658dc, which brings in the three changes above, each with a failing check or a review finding as its reason: 47f1aad (merge_rate), fff7859 (four_state on netlists) and 6a115c4 (design review R19). Later commits change the testbench, documents and flow only. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 ![routed layout, 2026-12-26-eco-10](runs/route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS, 28 checks pass (release 1.2); SIGNOFF OPEN with setup open in signoff-9 and release 1.1 | 2026-12-26-signoff-10; -signoff-9, -signoff-7 |
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +24.4 ps at sign-off; on the synthesis of 4f2c960 -17.1 ps after placement, -2.4 ps after the tree, -0.8 ps after repair, -76.1 ps on the routed extraction, -14.9 ps after the eco stage's first round and +24.4 ps after its second; on the RTL of 47f1aad -8.7 ps after placement | 2026-12-26-place-17, -cts-9, -repair-8, -eco-10, -signoff-10; -table-11 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +24.4 ps at sign-off; on the synthesis of 4f2c960 -17.1 ps after placement, -2.4 ps after the tree, -0.8 ps after repair, -76.1 ps on the routed extraction, -14.9 ps after the eco stage's first round and +24.4 ps after its second; with the paired-tile tree -41.3 ps after repair and -137.3 ps on the routed extraction; on the tip's RTL -19.0 ps after placement | 2026-12-26-place-17, -cts-9, -repair-8, -eco-10, -signoff-10; -repair-9, -route-14; -place-18 |
 | Hold, func and shift, SS to FF | met | passes in both modes at every corner; closest +0.05 ps in shift at FF (transfer_set[45] to config_latest[45]), +5.0 ps in func at FF | 2026-12-26-signoff-10 |
 | Slew, port-register skew, clock slew | sign-off limits | no pin over 0.32 ns; port skew 36.6 ps at SS against 62.5; clock slew 46.4 ps against 60 | 2026-12-26-signoff-10 |
 | Static IR drop | 2% | passes (0.86% on VDD, 1.37% on VSS) | 2026-12-26-signoff-10 |
-| Detailed routing, DRC, LVS | clean | 31 router violations after five passes, none after the eco stage; DRC passes (no marker outside the stock blocks' rules); LVS passes | 2026-12-26-route-13, -eco-10, -signoff-10 |
+| Detailed routing, DRC, LVS | clean | 31 router violations after five passes, none after the eco stage; DRC passes (no marker outside the stock blocks' rules); LVS passes; 3 after five passes with the paired-tile tree | 2026-12-26-route-13, -eco-10, -signoff-10; -route-14 |
 | Power | sign-off's workload | passes (5 of 5 items, 69.9 mW) | 2026-12-26-signoff-10 |
 | Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-26-signoff-10 |
 | Final netlist against the RTL | pass | passes (7 of 7 items) on the final netlist of the synthesis of 4f2c960 | 2026-12-26-signoff-10 |
@@ -28,19 +38,19 @@ The RTL is frozen at 81f0af7: ENGINES is 3 (specification, section Size), and th
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed), the same on the RTL of 47f1aad | 2026-12-25-mutants-1, -signoff-5; CI on a clean clone of 3d9dc48; 2026-12-26-table-5 |
 | CI | about 20 minutes | 1,089 s, 1,117 s and 1,308 s on clean clones of 2814fb3, 8f57319 and 59ec450, every step passing (1,098 s to 1,466 s on earlier commits) | clean clones with an empty HOME, with other runs on the machine |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the final database of signoff-10 |
-| Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of route-7 (scan_out from 7.5 ns, and cnt_dense), listed | make four_state |
+| Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of release 1.2 (scan_out from 7.5 ns, and cnt_dense), listed; on the tip's changes passes on the RTL, the synthesized netlist and the netlist of place.odb, routed netlist not built | make four_state; 2026-12-26-four-state-2, -3, -5 |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
-| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 127,881 with equal flip-flops kept apart (128,648 before); with the synthesis of 4f2c960 128,379 on the frozen RTL and 132,352 on the RTL of 47f1aad | 2026-12-25-place-14; place-11; 2026-12-25-rtl-4, 2026-12-26-table-9 |
-| Placed instances | about 50,000 (estimate) | 131,038 after placement on the synthesis of 4f2c960, 140,957 after the eco stage of release 1.1, 133,560 after placement on the RTL of 47f1aad | 2026-12-26-place-17, 2026-12-25-eco-7, 2026-12-26-table-11 |
-| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51; on the RTL of 47f1aad 53.96%, core 283.39 x 140.40 um, die 287.71 x 144.72 um (41,638 um2), 51 of 51 | 2026-12-25-place-16 (make signoff of 85ba928); 2026-12-26-table-11 |
+| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 127,881 with equal flip-flops kept apart (128,648 before); with the synthesis of 4f2c960 128,379 on the frozen RTL and 132,352 on the RTL of 47f1aad; 133,140 on the tip's RTL (20,306 flip-flops) | 2026-12-25-place-14; place-11; 2026-12-25-rtl-4, 2026-12-26-table-9; -place-18 |
+| Placed instances | about 50,000 (estimate) | 131,038 after placement on the synthesis of 4f2c960, 140,957 after the eco stage of release 1.1, 133,560 after placement on the RTL of 47f1aad, 134,584 on the tip's RTL | 2026-12-26-place-17, 2026-12-25-eco-7, 2026-12-26-table-11, -place-18 |
+| Starting utilization and outline | 54%, 2:1, long axis west to east; die at most 43,400 um2 | 54.00%, core 277.34 x 140.40 um, die 281.66 x 144.72 um (40,762 um2); floorplan check 51 of 51; on the RTL of 47f1aad 53.96%, core 283.39 x 140.40 um, die 287.71 x 144.72 um (41,638 um2), 51 of 51; on the tip's RTL 54.03%, core 284.26 x 140.40 um, die 288.58 x 144.72 um (41,763 um2) | 2026-12-25-place-16 (make signoff of 85ba928); 2026-12-26-table-11, -place-18 |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,241 or 1,242 flip-flops (19,864) | make check_floorplan in the make signoff of 85ba928 (place-16) |
-| core_clk insertion delay | at most 350 ps | 396.6 ps at SS, passes at TT and FF; 356.9 ps at SS at the tree stage of the tip's reworked tree (not routed) | make check_clock on the final database of signoff-10; cts-12 |
-| Skew outside the schedule | at most 80 ps | 105.7 ps at SS, 100.6 ps at TT, 99.7 ps at FF; 54.3, 47.7 and 46.4 ps at the tree stage of the tip's reworked tree (not routed) | make check_clock on the final database of signoff-10; cts-12 |
-| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; lbuf misses at SS (-63.4 ps), table at FF (-18.1 ps) | make check_clock on the final database of signoff-10 |
+| core_clk insertion delay | at most 350 ps | 396.6 ps at SS, passes at TT and FF; with the paired-tile tree 356.9 ps at the tree stage and 387.8 ps routed; with the tip's tree 329.0 ps at the tree stage (not routed) | make check_clock on the final database of signoff-10; cts-12, route-14; cts-17 |
+| Skew outside the schedule | at most 80 ps | 105.7 ps at SS, 100.6 ps at TT, 99.7 ps at FF; with the paired-tile tree 66.2, 60.7 and 59.5 ps routed; with the tip's tree 36.8, 31.4 and 30.4 ps at the tree stage (not routed) | make check_clock on the final database of signoff-10; route-14; cts-17 |
+| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; lbuf misses at SS (-63.4 ps), table at FF (-18.1 ps); with the paired-tile tree table misses at SS and FF and cmap at FF; with the tip's tree every group within 8.3 ps at the tree stage | make check_clock on the final database of signoff-10; route-14; cts-17 |
 | Hold buffers | under 8% of standard-cell area | 2.83% (7,799 buffers) | make check_cells on the final database of signoff-10 |
 | SLVT share of cells | at most 35% | 3.75% (5,168 of 137,807 cells) | make check_cells on the final database of signoff-10 |
-| Global-route overflow | none | 1,559 on the synthesis of 4f2c960, 1,169 of them at x 60 to 100 um and y 20 to 80 um over the labeler, all horizontal on M2, M4 and M6 | 2026-12-26-grt-15 |
+| Global-route overflow | none | 1,559 on the synthesis of 4f2c960, 1,169 of them at x 60 to 100 um and y 20 to 80 um over the labeler, all horizontal on M2, M4 and M6; 1,519 with the paired-tile tree | 2026-12-26-grt-15, -grt-16 |
 
 ## Using it
 
