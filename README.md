@@ -14,7 +14,7 @@ The tip carries the fixes for those misses, and has been through placement only 
 - Two registers without reset that the RTL reads only under a valid bit load zero when invalid, and each scan chain ends on a register that reset clears (fff7859, cf3404c). The four-state check passes on the RTL, the synthesized netlist and the placed netlist (four-state-3 and -5).
 - After row 255 the closing pass visits only the beats that labeled a segment, in column order (6a115c4, design review R19). 65 and 64 singles across the frame boundary now lose nothing, and the limit moves to 74 and 64 (frame-3).
 - Each SRAM clock tap has a feed buffer beside a tree driver, leaf groups are cut at macro edges, and the trunk and feed nets run on M6 and M7 with double spacing (0a8132a to 853ec61). At the tree stage every clock item passes: SS insertion 329.0 ps, skew 36.8, 31.4 and 30.4 ps, each schedule group within 8.3 ps (cts-17). The paired-tile tree before it passed the skew once routed but missed the insertion by 37.8 ps (route-14), so the routed figures of the new tree decide.
-- The eco stage's shift session buffers every handshake endpoint under 5 ps of shift hold, not only misses (shift-1), and the stage runs up to three rounds.
+- The eco stage's shift session buffers every handshake endpoint under 5 ps of shift hold, not only misses (shift-1), and the stage runs up to three rounds. On the routed paired-tile tree its first round took setup at SS from -137.3 to -16.8 ps and hold at FF from -3.8 to +2.0 ps (eco-11), and the later rounds were not finished.
 
 Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
@@ -36,7 +36,7 @@ The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and th
 | Testbench | every run passes | 12 of 12 runs (17 of 17 items); on the tip's RTL also 12 of 12 (17 of 17 items), and the merge_rate frame, run as its own check (make merge_rate), passes | 2026-12-26-signoff-10; CI on a clean clone of 4ff7f0f, place-18 |
 | Coverage | 90% of lines and branches | 99.32% of lines, 98.85% of branches; 99.33% and 98.87% on the tip's RTL | 2026-12-25-mutants-1, signoff-3 (signoff-5 passes too); CI on clean clones of 3d9dc48 and 4ff7f0f |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed), the same four on the tip's RTL | 2026-12-25-mutants-1, -signoff-5; CI on clean clones of 3d9dc48 and 4ff7f0f |
-| CI | about 20 minutes | 1,089 s, 1,117 s and 1,308 s on clean clones of 2814fb3, 8f57319 and 59ec450, every step passing (1,098 s to 1,466 s on earlier commits); 1,526 s on 4ff7f0f beside a rebuild and an eco stage | clean clones with an empty HOME, with other runs on the machine |
+| CI | about 20 minutes | 1,089 s, 1,117 s and 1,308 s on clean clones of 2814fb3, 8f57319 and 59ec450, every step passing (1,098 s to 1,466 s on earlier commits); 1,526 s on 4ff7f0f and 1,369 s on b68d2fe beside a rebuild and an eco stage | clean clones with an empty HOME, with other runs on the machine |
 | Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,306 clocks | make scan_shift on the final database of signoff-10 |
 | Four-state check (own) | no unknown control output after reset | passes on the RTL; fails on the routed netlist of release 1.2 (scan_out from 7.5 ns, and cnt_dense), listed; on the tip's changes passes on the RTL, the synthesized netlist and the netlist of place.odb, routed netlist not built | make four_state; 2026-12-26-four-state-2, -3, -5 |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
