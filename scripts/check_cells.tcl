@@ -1,21 +1,4 @@
-source flow/config.tcl
-
-# another database or other limits, e.g. CHECK_SET="hold_buffer_share 0.01"
-set database $build/final.odb
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-}
-if {[info exists ::env(CHECK_SET)]} {
-  foreach {name value} $::env(CHECK_SET) {
-    set $name $value
-  }
-}
-
-set lines {}
-proc verdict {good name detail} {
-  global lines
-  lappend lines "[expr {$good ? "PASS" : "FAIL"}] $name: $detail"
-}
+source scripts/check_common.tcl
 
 if {[catch {read_db $database} message]} {
   verdict 0 database "$database can't be read ($message)"
@@ -58,14 +41,4 @@ if {[catch {read_db $database} message]} {
   }
 }
 
-set failed [llength [lsearch -all -regexp $lines {^FAIL}]]
-lappend lines "cells: [expr {[llength $lines] - $failed}] passed, $failed failed"
-file mkdir $reports
-set stream [open $reports/check_cells.txt w]
-puts $stream "database $database"
-foreach line $lines {
-  puts $line
-  puts $stream $line
-}
-close $stream
-exit [expr {$failed > 0}]
+finish cells

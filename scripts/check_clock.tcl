@@ -1,15 +1,4 @@
-source flow/config.tcl
-
-# another database, parasitics or limits, e.g. CHECK_SET="insertion_limit 300"
-set database $build/final.odb
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-}
-if {[info exists ::env(CHECK_SET)]} {
-  foreach {name value} $::env(CHECK_SET) {
-    set $name $value
-  }
-}
+source scripts/check_common.tcl
 
 # Each corner is timed in an openroad run of its own, because a session with
 # several corners mixes their clock latencies.
@@ -24,18 +13,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
       lappend lines "FAIL $corner/run: the run stopped without a verdict ([lindex [split [string trim $output] \n] end])"
     }
   }
-  set failed [llength [lsearch -all -regexp $lines {^FAIL}]]
-  set passed [llength [lsearch -all -regexp $lines {^PASS}]]
-  lappend lines "clock: $passed passed, $failed failed"
-  file mkdir $reports
-  set stream [open $reports/check_clock.txt w]
-  puts $stream "database $database"
-  foreach line $lines {
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-  exit [expr {$failed > 0 || $passed == 0}]
+  finish clock
 }
 
 set corner $::env(CHECK_CORNER)
@@ -48,36 +26,15 @@ if {[catch {read_db $database} message]} {
   verdict 0 database "$database can't be read ($message)"
   exit 1
 }
-if {[[ord::get_db] findLib [file rootname [file tail $setup_lef]]] eq "NULL"} {
-  read_lef -library $setup_lef
-}
-source $platform/liberty_suppressions.tcl
-foreach lib [corner_liberty $corner] {
-  read_liberty $lib
-}
+read_corner $corner
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics
 set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "SPEF $::env(CHECK_SPEF)"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file join [pwd] $build madtom_dpa_check_$corner.spef]
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routing"
-} else {
+set parasitics [read_parasitics check_$corner]
+if {$parasitics eq ""} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

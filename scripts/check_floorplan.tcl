@@ -1,33 +1,11 @@
-source flow/config.tcl
-
-# another database or other settings, e.g. CHECK_SET="utilization 0.60"
-set database $build/place.odb
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-}
-if {[info exists ::env(CHECK_SET)]} {
-  foreach {name value} $::env(CHECK_SET) {
-    set $name $value
-  }
-}
-
-set passed 0
-set failed 0
-proc verdict {good name detail} {
-  global passed failed
-  if {$good} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
+source scripts/check_common.tcl
+if {![info exists ::env(CHECK_DB)]} {
+  set database $build/place.odb
 }
 
 if {[catch {read_db $database} message]} {
-  puts "FAIL database: $database can't be read ($message)"
-  puts "floorplan: 0 passed, 1 failed"
-  exit 1
+  verdict 0 database "$database can't be read ($message)"
+  finish floorplan
 }
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -462,5 +440,4 @@ if {[llength $lengths]} {
     "$on_chains of $scan_flops scan flip-flops on $scan_chains chains, lengths differ by $spread"
 }
 
-puts "floorplan: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish floorplan

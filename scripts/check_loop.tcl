@@ -1,47 +1,10 @@
-source flow/config.tcl
-
-# another database, parasitics or budget, e.g. CHECK_SET="loop_budget 950"
-set database $build/final.odb
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-}
-if {[info exists ::env(CHECK_SET)]} {
-  foreach {name value} $::env(CHECK_SET) {
-    set $name $value
-  }
-}
-
-set lines {}
-proc verdict {good name detail} {
-  global lines
-  lappend lines "[expr {$good ? "PASS" : "FAIL"}] $name: $detail"
-}
-proc finish {} {
-  global lines reports database
-  set failed [llength [lsearch -all -regexp $lines {^FAIL}]]
-  set passed [llength [lsearch -all -regexp $lines {^PASS}]]
-  lappend lines "loop: $passed passed, $failed failed"
-  set stream [open $reports/check_loop.txt w]
-  puts $stream "database $database"
-  foreach line $lines {
-    puts $line
-    puts $stream $line
-  }
-  close $stream
-  exit [expr {$failed > 0 || $passed == 0}]
-}
+source scripts/check_common.tcl
 
 if {[catch {read_db $database} message]} {
   verdict 0 database "$database can't be read ($message)"
-  finish
+  finish loop
 }
-if {[[ord::get_db] findLib [file rootname [file tail $setup_lef]]] eq "NULL"} {
-  read_lef -library $setup_lef
-}
-source $platform/liberty_suppressions.tcl
-foreach lib [corner_liberty SS] {
-  read_liberty $lib
-}
+read_corner SS
 set block [ord::get_db_block]
 
 # A placed database has no clock tree yet, so its clocks stay ideal, as the
@@ -49,7 +12,7 @@ set block [ord::get_db_block]
 set root [$block findInst u_clock.u_core_mux.u_select]
 if {$root eq "NULL"} {
   verdict 0 clock "u_clock.u_core_mux.u_select is missing"
-  finish
+  finish loop
 }
 set root_sinks [llength [[[$root findITerm Y] getNet] getITerms]]
 set tree [expr {$root_sinks < 100}]
@@ -60,23 +23,8 @@ if {$tree} {
 }
 
 # parasitics
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "SPEF $::env(CHECK_SPEF)"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file join [pwd] $build madtom_dpa_loop.spef]
-  write_spef $spef
-  read_spef $spef
-  set parasitics "extracted from the routing"
-} else {
+set parasitics [read_parasitics loop]
+if {$parasitics eq ""} {
   source $platform/setRC.tcl
   set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
   set_wire_rc -clock -layer $clock_wire_layer
@@ -165,4 +113,4 @@ close $stream
 # timing of the whole block under the same analysis
 lappend lines [format "INFO setup: worst slack %.1f ps, tns %.1f ps, %d instances" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [llength [get_cells *]]]
-finish
+finish loop

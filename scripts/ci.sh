@@ -6,43 +6,53 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 
+count() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "== $1: pass"
+  else
+    failed=$((failed + 1))
+    echo "== $1: FAIL"
+  fi
+}
+
 step() {
   local name="$1"
   shift
   echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    echo "== $name: FAIL"
-  fi
+  "$@"
+  count "$name" $?
 }
 
-# The function checks run beside the flow, on 4 of the 12 threads that the
-# two take together, since each alone is about 20 minutes.
+# a step that ran in the background
+collect() {
+  echo "== $1"
+  wait "$2"
+  local status=$?
+  cat "$3"
+  count "$1" $status
+}
+
+# The function checks run beside the flow, on 6 of the 14 threads that the
+# two take together, since each alone is about 20 minutes. Synthesis, the
+# first third of the flow, runs on one thread.
 step model python3 -m pytest -q model
 
 mkdir -p build
-signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants -j 4 \
+signoff run signoff/madtom_dpa.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_function > build/ci_function.log 2>&1 &
 function_job=$!
 
 step flow make place THREADS=8
-step early signoff run signoff/madtom_dpa.toml --early build/flow/place.odb --out build/signoff/ci_early
-step floorplan make check_floorplan
 
-echo "== function"
-wait $function_job
-function_status=$?
-cat build/ci_function.log
-if [ $function_status -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "== function: pass"
-else
-  failed=$((failed + 1))
-  echo "== function: FAIL"
-fi
+# The floorplan check takes seconds and the early run minutes, so the check
+# runs beside it.
+make check_floorplan > build/ci_floorplan.log 2>&1 &
+floorplan_job=$!
+step early signoff run signoff/madtom_dpa.toml --early build/flow/place.odb --out build/signoff/ci_early
+collect floorplan $floorplan_job build/ci_floorplan.log
+
+collect function $function_job build/ci_function.log
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
