@@ -4,7 +4,7 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-Release 1.4 is signed off by the sign-off command: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-12), on the routed, filled GDS of route-17 and eco-14, built by `make signoff` in a clean clone of 3160840 with an empty build folder, from the RTL frozen at ec658dc. Setup at SS is +22.2 ps and the closest hold is +4.5 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.3 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass. The eco stage closed setup and hold in one round (eco-14).
+Release 1.4 (7a87444) is signed off by the sign-off command: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-12), on the routed, filled GDS of route-17 and eco-14, built by `make signoff` in a clean clone of 3160840 with an empty build folder, from the RTL frozen at ec658dc. Setup at SS is +22.2 ps and the closest hold is +4.5 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.3 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass. The eco stage closed setup and hold in one round (eco-14).
 
 Every own check passes on the release 1.4 database: the clock check passes all 21 items (SS insertion 338.5 ps, skew 58.1, 46.4 and 42.8 ps at SS, TT and FF, every schedule group within 13.5 ps), the label-table loop check passes (901.1 and 906.3 ps against 1,000 ps), the four-state check passes on the RTL and on the routed netlist (four-state-8), and the merge_rate frame, the floorplan (69 of 69), cell and scan shift checks pass. Release 1.4 brings three flow changes over release 1.3, with the RTL unchanged:
 
@@ -67,7 +67,7 @@ It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only
 
 ## Release
 
-Release 1.4 is the commit that records sign-off run 2026-12-27-signoff-12 (RELEASE_COMMIT). Its flow and RTL are those of 3160840, on which the run was made: `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, every stage from synthesis to the views built in that make. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, started in the same clone afterwards, was still running when this was written. The hand-off views of `make views` at that commit are built from the database of route-17 and eco-14, and the measured tables of doc/integration.rst are generated from the same run. The commits after it change only the own checks' shared code, CI's job counts and records, and give the same verdicts. Release 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
+Release 1.4 is commit 7a87444, which records sign-off run 2026-12-27-signoff-12. Its flow and RTL are those of 3160840, on which the run was made: `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, every stage from synthesis to the views built in that make. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, started in the same clone afterwards, was still running when this was written. The hand-off views of `make views` at that commit are built from the database of route-17 and eco-14, and the measured tables of doc/integration.rst are generated from the same run. The commits after it change only the own checks' shared code, CI's job counts and records, and give the same verdicts. Release 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
 
 ## Layout of the repository
 
