@@ -67,7 +67,7 @@ It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only
 
 ## Release
 
-Release 1.4 is commit 7a87444, which records sign-off run 2026-12-27-signoff-12. Its flow and RTL are those of 3160840, on which the run was made: `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, every stage from synthesis to the views built in that make. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, started in the same clone afterwards, was still running when this was written. The hand-off views of `make views` at that commit are built from the database of route-17 and eco-14, and the measured tables of doc/integration.rst are generated from the same run. The commits after it change only the own checks' shared code, CI's job counts and records, and give the same verdicts. Release 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
+Release 1.4 is commit 7a87444, which records sign-off run 2026-12-27-signoff-12. Its flow and RTL are those of 3160840, on which the run was made: `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, every stage from synthesis to the views built in that make. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, run in the same clone afterwards, also gives SIGNOFF PASS, with 29 checks passing, the record check among them (runs/excerpts/signoff-12_release.txt). The hand-off views of `make views` at that commit are built from the database of route-17 and eco-14, and the measured tables of doc/integration.rst are generated from the same run. The commits after it change only the own checks' shared code, CI's job counts and records, and give the same verdicts. Release 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
 
 ## Layout of the repository
 
