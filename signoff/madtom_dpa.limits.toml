@@ -73,6 +73,8 @@ min = 512
 max = 512
 
 # outline fixed at RTL freeze: 54% starting utilization, 2:1 with the long axis west to east
+# die 288.576 x 144.720 um, the outline of the RTL frozen at ec658dc (release 1.4)
 [[goal]]
 figure = "die_area_um2"
-max = 43400
+min = 41762
+max = 41764
