@@ -56,16 +56,37 @@ set tap_cell TAPCELL_ASAP7_75t_[lindex $flavours 0]
 set tap_distance 25
 set macro_halo 2.16
 
-# macro plan: wrapper instance, core edge, side that its pins face
+# The outline is fixed at RTL freeze, at 54% of the synthesized area of
+# release 1.4 and 2:1 west to east. Later RTL fits inside it at whatever
+# utilization it reaches. The 520 rows put the north edge on the M4 track
+# grid, so the macros flush with it keep their pins on track, and the width
+# holds whole sites and whole M5 tracks.
+set core_rows 520
+set core_width 284.256
+
+# macro plan: wrapper instance, core edge, side that its pins face, lower-left corner in um
+# The pair centres follow the data flow from west to east: the label tables
+# sit at the west edge under the labeler, the ring banks between the labeler
+# and the engines. With the table pair west of centre, the wires from the loop
+# channel to the labeler crossed the west macro on M6 alone and overflowed
+# there (run 2026-12-24-grt-2), so the west macro is flush with the core edge
+# and the loop channel is 17.29 um (320 sites) wide. The ring pair stood at
+# 45% of the width once, inside the labeler, where the banks left the
+# labeler's crossing wires only M6 at the north and south edges, and global
+# route on the placement overflowed 1,717 times beside them. At 68%, where the
+# labeler ends, it overflowed twice (runs place-14 and place-16), and there
+# the pair stands with a channel of 12.98 um. Macros keep their origin on the
+# 48 nm M4 grid, so one whose height is off that grid sits a few nanometres
+# below the north edge.
 set macro_plan {
-  u_lbuf_mem   north east
-  u_ltab_mem0  south east
-  u_ltab_mem1  south west
-  u_ring_bank0 north east
-  u_ring_bank1 north west
-  u_ring_bank2 south east
-  u_ring_bank3 south west
-  u_cmap_mem   north west
+  u_lbuf_mem   north east    2.160 114.528
+  u_ltab_mem0  south east    2.160   2.160
+  u_ltab_mem1  south west   27.810   2.160
+  u_ring_bank0 north east  172.260 120.960
+  u_ring_bank1 north west  201.960 120.960
+  u_ring_bank2 south east  172.260   2.160
+  u_ring_bank3 south west  201.960   2.160
+  u_cmap_mem   north west  278.046 108.960
 }
 
 # pin plan: ports, side, span along the side as fractions from its west or south end

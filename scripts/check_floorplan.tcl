@@ -1,4 +1,5 @@
 source scripts/check_common.tcl
+set core_width_plan $core_width
 if {![info exists ::env(CHECK_DB)]} {
   set database $build/place.odb
 }
@@ -35,14 +36,27 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-# Port buffers, tie cells and electrical repair are added after the core was
-# sized, so the placed figure may lie up to three points above the target.
-verdict [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.03}] utilization \
-  [format "%.2f%% of the core (%.1f um2 of cells, %.1f um2 of macros), target %.0f%%" \
-    [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]]
+# The outline is fixed, so the utilization follows the RTL. It must stay
+# below the placement density, which the placer needs as headroom.
+verdict [expr {$used >= $utilization - 0.01 && $used < $place_density}] utilization \
+  [format "%.2f%% of the core (%.1f um2 of cells, %.1f um2 of macros), from %.0f%% at RTL freeze, below %.0f%%" \
+    [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $place_density}]]
 set ratio [expr {$core_width / $core_height}]
 verdict [expr {abs($ratio - $aspect) <= 0.03 * $aspect}] outline \
   [format "core %.2f x %.2f um, west to east %.3f:1, target %.1f:1" $core_width $core_height $ratio $aspect]
+
+# fixed outline
+set die_width [expr {([$die xMax] - [$die xMin]) / $dbu}]
+set die_height [expr {([$die yMax] - [$die yMin]) / $dbu}]
+set want_height [expr {$core_rows * [[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+verdict [expr {abs($core_width - $core_width_plan) < 0.0005 && abs($core_height - $want_height) < 0.0005
+    && abs($core_lx - $core_margin) < 0.0005 && abs($core_ly - $core_margin) < 0.0005}] outline/core \
+  [format "core %.3f x %.3f um at %.3f, %.3f, fixed %.3f x %.3f um at %.3f, %.3f" \
+    $core_width $core_height $core_lx $core_ly $core_width_plan $want_height $core_margin $core_margin]
+verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width - $core_width_plan - 2 * $core_margin) < 0.0005
+    && abs($die_height - $want_height - 2 * $core_margin) < 0.0005}] outline/die \
+  [format "die %.3f x %.3f um (%.1f um2), fixed %.3f x %.3f um" $die_width $die_height [expr {$die_width * $die_height}] \
+    [expr {$core_width_plan + 2 * $core_margin}] [expr {$want_height + 2 * $core_margin}]]
 
 # macros
 proc pin_side {inst} {
@@ -60,7 +74,7 @@ proc pin_side {inst} {
 
 set planned {}
 set planned_of {}
-foreach {wrapper edge facing} $macro_plan {
+foreach {wrapper edge facing x y} $macro_plan {
   set found [lsearch -all -inline -regexp [lmap inst $macros {$inst getName}] "(^|\[./\])${wrapper}(\[./\]|$)"]
   if {[llength $found] != 1} {
     verdict 0 macro/$wrapper "matches [llength $found] macros"
@@ -77,6 +91,11 @@ foreach {wrapper edge facing} $macro_plan {
   set gap [expr {$edge eq "north" ? $core_uy - $high : $low - $core_ly}]
   verdict [expr {$gap >= -1e-6 && $gap <= 0.048 + 1e-6 && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] \
     macro/$wrapper/edge [format "%.3f um from the %s core edge" $gap $edge]
+
+  set place_x [expr {[$box xMin] / $dbu}]
+  set place_y [expr {[$box yMin] / $dbu}]
+  verdict [expr {abs($place_x - $x) < 0.0005 && abs($place_y - $y) < 0.0005}] macro/$wrapper/place \
+    [format "lower-left corner at %.3f, %.3f um, planned %.3f, %.3f" $place_x $place_y $x $y]
 
   set side [pin_side $inst]
   verdict [expr {$side eq $facing}] macro/$wrapper/pins "pins face $side ([$inst getOrient]), planned $facing"
