@@ -32,7 +32,8 @@ module dpa_cdc
   input  logic               dropped_run,
   input  logic               late_write,
   input  logic [ENGINES:0]   deadline_cut,
-  input  logic [ENGINES-1:0] photon_placed
+  input  logic [ENGINES-1:0] photon_placed,
+  input  logic [1:0]         overflow_closed
 );
 
   dpa_cdc_config u_config (
@@ -72,24 +73,25 @@ module dpa_cdc
   dpa_status #(
     .ENGINES (ENGINES)
   ) u_status (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .scan_enable   (scan_enable),
-    .read_word     (read_word),
-    .read_clear    (read_clear),
-    .read_value    (read_value),
-    .config_valid  (config_valid),
-    .config_enable (config_latest.enable),
-    .frame_active  (frame_active),
-    .output_active (output_active),
-    .framing_error (framing_error),
-    .frame_skipped (frame_skipped),
-    .frame_taken   (frame_taken),
-    .dense_word    (dense_word),
-    .dropped_run   (dropped_run),
-    .late_write    (late_write),
-    .deadline_cut  (deadline_cut),
-    .photon_placed (photon_placed)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .scan_enable     (scan_enable),
+    .read_word       (read_word),
+    .read_clear      (read_clear),
+    .read_value      (read_value),
+    .config_valid    (config_valid),
+    .config_enable   (config_latest.enable),
+    .frame_active    (frame_active),
+    .output_active   (output_active),
+    .framing_error   (framing_error),
+    .frame_skipped   (frame_skipped),
+    .frame_taken     (frame_taken),
+    .dense_word      (dense_word),
+    .dropped_run     (dropped_run),
+    .late_write      (late_write),
+    .deadline_cut    (deadline_cut),
+    .photon_placed   (photon_placed),
+    .overflow_closed (overflow_closed)
   );
 
 endmodule

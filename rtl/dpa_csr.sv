@@ -27,7 +27,7 @@ module dpa_csr
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D44_5041;
-  localparam logic [31:0] PARAMS_VALUE = {16'd0, 8'd1, 8'(ENGINES)};
+  localparam logic [31:0] PARAMS_VALUE = {16'd0, 8'd2, 8'(ENGINES)};
 
   // word addresses (byte address bits 7 to 2)
   localparam logic [5:0] WORD_ID = 6'h00;
@@ -41,6 +41,7 @@ module dpa_csr
   localparam logic [5:0] WORD_STATUS = 6'h08;
   localparam logic [5:0] WORD_SKIPPED_FRAMES = 6'h10;
   localparam logic [5:0] WORD_STATUS_CLEAR = 6'h11;
+  localparam logic [5:0] WORD_OVERFLOW_CLOSES = 6'h12;
 
   // port registers
   logic        request;
@@ -72,7 +73,8 @@ module dpa_csr
   assign idle = ~csr_ack & ~status_request;
   assign start = idle & request;
   assign status_access = write ? (word == WORD_STATUS_CLEAR)
-                               : (word >= WORD_STATUS && word <= WORD_SKIPPED_FRAMES);
+                               : (word >= WORD_STATUS && word <= WORD_SKIPPED_FRAMES)
+                                 || word == WORD_OVERFLOW_CLOSES;
   assign local_access = start & ~status_access;
   assign local_write = local_access & write;
   assign status_finish = status_request & status_done;

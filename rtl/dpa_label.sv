@@ -16,7 +16,9 @@ module dpa_label
   output close_record_t      close_record [2],
 
   output logic               drop_valid,
-  output dense_box_t         drop_box
+  output dense_box_t         drop_box,
+
+  output logic [1:0]         overflow_closed
 );
 
   // threshold and runs
@@ -329,7 +331,8 @@ module dpa_label
     .close_picks       (close_picks),
     .close_valid       (graph_close_valid),
     .close_label       (graph_close_label),
-    .close_meta        (graph_close_meta)
+    .close_meta        (graph_close_meta),
+    .overflow_closed   (overflow_closed)
   );
 
   // droplet table operations

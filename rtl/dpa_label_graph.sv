@@ -49,7 +49,9 @@ module dpa_label_graph
   output logic [1:0]  close_picks,
   output logic        close_valid [2],
   output logic [6:0]  close_label [2],
-  output logic [19:0] close_meta [2]
+  output logic [19:0] close_meta [2],
+
+  output logic [1:0]  overflow_closed
 );
 
   function automatic logic [63:0] below(input logic [63:0] value);
@@ -236,6 +238,8 @@ module dpa_label_graph
       mark = mark | (named & {LABELS{flag_mark[k]}});
     end
   end
+
+  assign overflow_closed = 2'(flag_shut[0]) + 2'(flag_shut[1]) + 2'(flag_shut[2]);
 
   // labels held by the row being written and by the row being read
   logic [LABELS-1:0] referenced;

@@ -20,7 +20,8 @@ module dpa_status #(
   input  logic               dropped_run,
   input  logic               late_write,
   input  logic [ENGINES:0]   deadline_cut,
-  input  logic [ENGINES-1:0] photon_placed
+  input  logic [ENGINES-1:0] photon_placed,
+  input  logic [1:0]         overflow_closed
 );
 
   localparam int CUT_WIDTH = $clog2(ENGINES + 2);
@@ -35,6 +36,7 @@ module dpa_status #(
   logic               framing_event;
   logic [ENGINES:0]   cut_events;
   logic [ENGINES-1:0] photon_events;
+  logic [1:0]         overflow_events;
 
   always_ff @(posedge clk) begin
     taken_event <= frame_taken;
@@ -45,6 +47,7 @@ module dpa_status #(
     framing_event <= framing_error;
     cut_events <= deadline_cut;
     photon_events <= photon_placed;
+    overflow_events <= overflow_closed;
   end
 
   // event sums
@@ -72,6 +75,7 @@ module dpa_status #(
   logic [15:0] framing_errors;
   logic [31:0] photons_placed;
   logic [15:0] skipped_frames;
+  logic [15:0] overflow_closes;
 
   dpa_status_counter #(
     .WIDTH    (16),
@@ -154,6 +158,17 @@ module dpa_status #(
     .count       (skipped_frames)
   );
 
+  dpa_status_counter #(
+    .STEP_WIDTH (2)
+  ) u_overflow_closes (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_enable (scan_enable),
+    .clear       (read_clear),
+    .step        (overflow_events),
+    .count       (overflow_closes)
+  );
+
   // sticky bits
   logic dense_seen;
   logic framing_error_seen;
@@ -192,6 +207,7 @@ module dpa_status #(
       6'h0E:   read_value = {16'd0, framing_errors};
       6'h0F:   read_value = photons_placed;
       6'h10:   read_value = {16'd0, skipped_frames};
+      6'h12:   read_value = {16'd0, overflow_closes};
       default: read_value = '0;
     endcase
   end

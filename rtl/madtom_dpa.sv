@@ -153,21 +153,23 @@ module madtom_dpa #(
   close_record_t close_record [2];
   logic          drop_valid;
   dense_box_t    drop_box;
+  logic [1:0]    overflow_closed;
 
   dpa_label u_label (
-    .clk          (core_clk_root),
-    .rst          (core_rst),
-    .scan_enable  (scan_en),
-    .beat_valid   (label_valid),
-    .beat_row     (label_row),
-    .beat_index   (label_beat),
-    .beat_frame   (label_frame),
-    .beat_pixels  (label_pixels),
-    .frame_config (frame_config),
-    .close_valid  (close_valid),
-    .close_record (close_record),
-    .drop_valid   (drop_valid),
-    .drop_box     (drop_box)
+    .clk             (core_clk_root),
+    .rst             (core_rst),
+    .scan_enable     (scan_en),
+    .beat_valid      (label_valid),
+    .beat_row        (label_row),
+    .beat_index      (label_beat),
+    .beat_frame      (label_frame),
+    .beat_pixels     (label_pixels),
+    .frame_config    (frame_config),
+    .close_valid     (close_valid),
+    .close_record    (close_record),
+    .drop_valid      (drop_valid),
+    .drop_box        (drop_box),
+    .overflow_closed (overflow_closed)
   );
 
   // close and dispatch
@@ -357,7 +359,8 @@ module madtom_dpa #(
     .dropped_run     (drop_valid),
     .late_write      (late_write),
     .deadline_cut    (deadline_cut),
-    .photon_placed   (photon_placed)
+    .photon_placed   (photon_placed),
+    .overflow_closed (overflow_closed)
   );
 
 endmodule
