@@ -185,6 +185,7 @@ module dpa_engine_fetch
   end
 
   // lanes of the returned word that fall inside the box
+  // the five words of a box hold box columns up to 19, so the whole box column is compared
   logic [3:0]  width;
   logic [1:0]  offset;
   logic [3:0]  lane_hit;
@@ -203,7 +204,7 @@ module dpa_engine_fetch
       column = {receive_word, 2'(lane)};
       box_column = column - 5'(offset);
       lane_hit[lane] = ring_data[16 * lane +: 16] > threshold;
-      lane_inside[lane] = column >= 5'(offset) && box_column[3:0] <= width;
+      lane_inside[lane] = box_column <= 5'(width);
       lane_position[lane] = {receive_row, box_column[3:0]};
     end
   end
