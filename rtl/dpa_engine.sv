@@ -34,7 +34,7 @@ module dpa_engine
   logic        active;
   logic        photon_step;
   logic        load_busy;
-  logic        place_ending;
+  logic [7:0]  place_left;
   logic        place_holding;
   logic [11:0] time_stamp;
   logic        place_busy;
@@ -81,7 +81,7 @@ module dpa_engine
     .job             (job),
     .job_ready       (job_ready),
     .frame_config    (frame_config),
-    .place_ending    (place_ending),
+    .place_left      (place_left),
     .place_holding   (place_holding),
     .load_busy       (load_busy),
     .ring_request    (ring_request),
@@ -129,7 +129,7 @@ module dpa_engine
     .placed_count    (placed_count),
     .placed_position (placed_position),
     .busy            (place_busy),
-    .ending          (place_ending),
+    .left            (place_left),
     .holding         (place_holding),
     .photon_placed   (photon_step),
     .cut_mark        (cut_mark)

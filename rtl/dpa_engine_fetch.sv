@@ -11,7 +11,7 @@ module dpa_engine_fetch
   input  engine_job_t        job,
   output logic               job_ready,
   input  config_set_t        frame_config [2],
-  input  logic               place_ending,
+  input  logic [7:0]         place_left,
   input  logic               place_holding,
   output logic               load_busy,
 
@@ -49,17 +49,22 @@ module dpa_engine_fetch
   logic [11:0] arrival_lateness;
 
   // next job, so that a load starts in the cycle of the previous hand-over
-  // the buffer is offered only when every word of the current box has been asked for
-  // and placement is about to finish, so that a job never waits here while another
-  // engine is free. It is not offered while placement holds a droplet for the write
-  // slot, which bounds the dumps that can come between that droplet and its writes.
+  // a job is taken only when every word of the current box has been asked for and at
+  // most 8 photons are ahead of it, those left in placement and those of the job in the
+  // load slot, so that a job never waits behind a long droplet while another engine is
+  // free. No job is taken while placement holds a droplet for the write slot, which
+  // bounds the dumps that can come between that droplet and its writes.
   logic        next_valid;
   engine_job_t next_job;
   engine_job_t incoming;
   logic        arriving;
   logic        free;
+  logic        load_short;
+  logic [3:0]  load_spare;
+  logic        near_start;
 
-  assign job_ready = !next_valid && !place_holding && (!busy || (!ring_request && place_ending));
+  assign near_start = busy ? load_short && place_left <= 8'(load_spare) : place_left <= 8'd8;
+  assign job_ready = !next_valid && !place_holding && !ring_request && near_start;
   assign arriving = job_valid && job_ready;
   assign load_busy = busy || next_valid;
   assign free = !busy || (loaded_valid && loaded_ready);
@@ -107,6 +112,8 @@ module dpa_engine_fetch
       threshold <= job_config.threshold;
       energy <= job_config.energy;
       cut <= arrives_expired;
+      load_short <= incoming.photons <= 8'd8;
+      load_spare <= 4'd8 - incoming.photons[3:0];
     end else if (expired) begin
       cut <= 1'b1;
     end

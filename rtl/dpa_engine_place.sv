@@ -22,7 +22,7 @@ module dpa_engine_place
   output logic [5:0]         placed_position [16],
 
   output logic               busy,
-  output logic               ending,
+  output logic [7:0]         left,
   output logic               holding,
   output logic               photon_placed,
   output logic               cut_mark
@@ -71,7 +71,7 @@ module dpa_engine_place
   assign loaded_ready = state == IDLE || (placed_valid && placed_ready);
   assign take = loaded_valid && loaded_ready;
   assign busy = state != IDLE;
-  assign ending = state == IDLE || ((state == SELECT || state == UPDATE) && remaining <= 8'd8);
+  assign left = (state == SELECT || state == UPDATE) ? remaining : '0;
   assign holding = state == HOLD;
 
   // maximum of four keys, the lower index winning a tie
