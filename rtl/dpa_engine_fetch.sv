@@ -50,10 +50,10 @@ module dpa_engine_fetch
 
   // next job, so that a load starts in the cycle of the previous hand-over
   // a job is taken only when every word of the current box has been asked for and at
-  // most 8 photons are ahead of it, those left in placement and those of the job in the
-  // load slot, so that a job never waits behind a long droplet while another engine is
-  // free. No job is taken while placement holds a droplet for the write slot, which
-  // bounds the dumps that can come between that droplet and its writes.
+  // most 8 photons are ahead of it, in placement and in the load slot together. A job
+  // taken behind a longer droplet would wait here while another engine is free. No job
+  // is taken while placement holds a droplet for the write slot, which bounds the dumps
+  // that can come between that droplet and its writes.
   logic        next_valid;
   engine_job_t next_job;
   engine_job_t incoming;
