@@ -3,7 +3,8 @@ module dpa_cmap_buffer
 #(
   parameter int ENTRIES = 8,
   parameter int AGE_LIMIT = 8,
-  parameter int BUSY_LEVEL = 4
+  parameter int BUSY_LEVEL = 4,
+  parameter int SETTLE_AGE = 4
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -88,6 +89,19 @@ module dpa_cmap_buffer
     same_2_1 = live[1] && position[2] == position[1];
   end
 
+  // written entries and new words
+  // a late write is counted as a new word, which only lowers the bound on free entries
+  logic [ENTRIES-1:0] written;
+  logic               fresh [3];
+
+  always_comb begin
+    written = (slot_valid[0] ? hit[0] : '0) | (slot_valid[1] ? hit[1] : '0) | (slot_valid[2] ? hit[2] : '0);
+    fresh[0] = slot_valid[0] && miss[0];
+    fresh[1] = slot_valid[1] && miss[1] && !(slot_valid[0] && position[1] == position[0]);
+    fresh[2] = slot_valid[2] && miss[2] && !(slot_valid[0] && position[2] == position[0])
+            && !(slot_valid[1] && position[2] == position[1]);
+  end
+
   // the first free entry is set aside for the engine write and the next two for the
   // two lane writes, whether or not they need one, and the ready rule keeps them free
   logic [ENTRIES-1:0] free;
@@ -124,11 +138,15 @@ module dpa_cmap_buffer
       target[2] = spare[0];
   end
 
-  // drain entries past the age limit first, then any entry once the buffer is busy
+  // drain entries past the age limit first, then settled and then any entries once the
+  // buffer is busy, never an entry that a slot writes this cycle
+  // A lane word gets its writes within 4 cycles, so settled entries (SETTLE_AGE) drain
+  // before words that are still filling, which would take a second entry.
   // the entry being read is merged into the read instead, so a drain that picks it is
   // dropped after the pick, which keeps the read address off the pick
   logic [ENTRIES-1:0] read_match;
   logic [ENTRIES-1:0] due;
+  logic [ENTRIES-1:0] settled;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] drain_pick;
   logic [ENTRIES-1:0] drain_pointer;
@@ -138,17 +156,24 @@ module dpa_cmap_buffer
     busy = occupancy >= 4'(BUSY_LEVEL);
     for (int e = 0; e < ENTRIES; e++) begin
       read_match[e] = read_request && entry_valid[e] && entry_position[e] == read_position;
-      due[e] = entry_valid[e] && entry_age[e] >= 4'(AGE_LIMIT);
+      due[e] = entry_valid[e] && entry_age[e] >= 4'(AGE_LIMIT) && !written[e];
     end
+    for (int e = 0; e < ENTRIES; e++)
+      settled[e] = busy && entry_valid[e] && entry_age[e] >= 4'(SETTLE_AGE) && !written[e];
+
     candidate = due;
+    if (candidate == '0)
+      candidate = settled;
     if (candidate == '0) begin
       for (int e = 0; e < ENTRIES; e++)
-        candidate[e] = busy && entry_valid[e];
+        candidate[e] = busy && entry_valid[e] && !written[e];
     end
   end
 
   // a busy buffer frees the picked entry in every cycle, by a drain or by the read, and
   // the ready rule counts on it
+  // The pick skips written entries so that a write cannot keep it, and BUSY_LEVEL must
+  // exceed the 3 slots so that a busy buffer always has an entry to pick.
   assign draining = busy;
 
   // round robin
@@ -206,9 +231,9 @@ module dpa_cmap_buffer
   end
 
   // lower bound on the entries free in the next cycle, for the ready rule
-  // every slot write is counted as a new entry, and late writes, drains and read-outs
-  // are left out, so that ready waits for no address compare and no drain choice
-  assign free_next = 4'(ENTRIES) - occupancy - 4'(slot_valid[0]) - 4'(slot_valid[1]) - 4'(slot_valid[2]);
+  // only slot writes to words not held take an entry, and drains and read-outs are left
+  // out, so that ready waits for no drain choice
+  assign free_next = 4'(ENTRIES) - occupancy - 4'(fresh[0]) - 4'(fresh[1]) - 4'(fresh[2]);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
