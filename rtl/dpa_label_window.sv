@@ -155,7 +155,15 @@ module dpa_label_window
   logic       moves_shut [5];
   logic       moves_mark [5];
 
+  // When the second segment closes or drops the droplet that the first one merged, only
+  // the surviving root's entry carries that fate, so a holder that moved to the first
+  // target takes it from these copies, whichever root it held.
+  logic       moves_target_shut;
+  logic       moves_target_mark;
+
   always_ff @(posedge clk) begin
+    moves_target_shut <= outcome_both && outcome_closed[1];
+    moves_target_mark <= outcome_both && outcome_dense[1];
     for (int e = 0; e < 5; e++) begin
       moves_valid[e] <= advance && holder_valid[e];
       moves_root[e] <= holder_root[e];
@@ -277,8 +285,8 @@ module dpa_label_window
         holder_count[6 + r] = last_count[to_second ? 1 : 0];
         holder_first[6 + r] = last_first[to_second ? 1 : 0];
         holder_taint[6 + r] = last_taint[to_second ? 1 : 0];
-        holder_dense[6 + r] = last_dense[to_second ? 1 : 0] | mark;
-        holder_closed[6 + r] = 1'b0;
+        holder_dense[6 + r] = last_dense[to_second ? 1 : 0] | mark | (!to_second && moves_target_mark);
+        holder_closed[6 + r] = !to_second && moves_target_shut;
       end else begin
         holder_root[6 + r] = root;
         holder_count[6 + r] = found_count[r];
