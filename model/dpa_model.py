@@ -2,7 +2,8 @@
 
     python3 model/dpa_model.py FRAMEFILE
 
-prints the counts of a case frame in the format of tests/cases/*.counts.
+prints the counts of a case frame in the format of tests/cases/*.counts, after a line that
+gives the number of droplets closed for overflow.
 """
 
 import os
@@ -66,6 +67,10 @@ class Result:
     counts: list
     droplets: list
     segments: list
+
+    @property
+    def overflow_closes(self):
+        return sum(droplet.overflow for droplet in self.droplets)
 
 
 def raster(pixel):
@@ -281,8 +286,8 @@ def frame_text(frame, config, comment):
     return "\n".join(lines) + "\n"
 
 
-def counts_text(counts, comment):
-    lines = [f"# {comment}"]
+def counts_text(counts, comment, overflow_closes):
+    lines = [f"# {comment}", f"overflow {overflow_closes}"]
     for row in range(ROWS):
         for column in range(COLUMNS):
             if counts[row][column]:
@@ -296,7 +301,8 @@ def main(arguments):
     frame, config = read_frame(arguments[0])
     result = run(frame, config)
     name = os.path.basename(arguments[0])
-    sys.stdout.write(counts_text(result.counts, f"counts of {name} from model/dpa_model.py"))
+    sys.stdout.write(counts_text(result.counts, f"counts of {name} from model/dpa_model.py",
+                                 result.overflow_closes))
 
 
 if __name__ == "__main__":

@@ -61,6 +61,23 @@ def test_sixteen_pixels_are_placed():
     assert nonzero(result.counts) == {pixel: 1 for pixel in pixels}
 
 
+def test_overflow_closes_count_droplets():
+    # one pixel refuses to join roots of 9 and 8 pixels, which close, and the tainted
+    # droplet that it starts is not counted
+    pixels = {(0, column): 500 for column in range(4)}
+    pixels.update({(1, column): 500 for column in range(4)})
+    pixels.update({(0, column): 600 for column in range(5, 10)})
+    pixels.update({(1, column): 600 for column in range(5, 9)})
+    pixels[(2, 4)] = 650
+    pixels[(3, 4)] = 700
+    config = Config(threshold=100, energy=1000, recip=1024)
+    result = run(frame_of(pixels), config)
+
+    assert result.overflow_closes == 2
+    assert sorted((droplet.size, droplet.overflow) for droplet in result.droplets) == [
+        (2, False), (8, True), (9, True)]
+
+
 def test_overflow_at_five_rows():
     pixels = {(0, 1): 600, (1, 1): 700, (2, 1): 800, (3, 1): 900, (4, 1): 1000}
     config = Config(threshold=100, energy=1000, recip=1024)
@@ -149,5 +166,6 @@ def test_case_counts_are_current():
         frame, config = read_frame(os.path.join(cases, name + ".frame"))
         with open(os.path.join(cases, name + ".counts")) as handle:
             expected = [line for line in handle if not line.startswith("#")]
-        produced = counts_text(run(frame, config).counts, "").splitlines(keepends=True)[1:]
+        result = run(frame, config)
+        produced = counts_text(result.counts, "", result.overflow_closes).splitlines(keepends=True)[1:]
         assert produced == expected, name

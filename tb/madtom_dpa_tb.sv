@@ -34,6 +34,7 @@ module madtom_dpa_tb;
   localparam logic [7:0] REG_PHOTONS_PLACED = 8'h3C;
   localparam logic [7:0] REG_SKIPPED_FRAMES = 8'h40;
   localparam logic [7:0] REG_STATUS_CLEAR = 8'h44;
+  localparam logic [7:0] REG_OVERFLOW_CLOSES = 8'h48;
 
   localparam logic [31:0] ID_VALUE = 32'h4D44_5041;
 
@@ -196,6 +197,7 @@ module madtom_dpa_tb;
   logic [15:0] count_beat [SLOTS][BEATS];
   config_t     slot_config [SLOTS];
   string       slot_name [SLOTS];
+  int          slot_overflow [SLOTS];
 
   // A probe frame holds isolated pairs and single pixels in rows 0 to 3, so that its counts
   // follow from the photon count and the placement rule alone under any configuration.
@@ -270,6 +272,10 @@ module madtom_dpa_tb;
   longint  latency_min = 1 << 30;
   longint  latency_max = -(1 << 30);
 
+  // droplets closed for overflow since the last clear, from the case files
+  longint  overflow_expected = 0;
+  bit      overflow_known = 1;
+
   // register port state
 
   bit          csr_monitor_on = 0;
@@ -330,6 +336,9 @@ module madtom_dpa_tb;
         count_beat[slot][beat] = '0;
       end
       slot_name[slot] = name;
+
+      // The frames that the bench builds hold no droplet that closes for overflow.
+      slot_overflow[slot] = 0;
     endfunction
 
     static task load_case(input string name, input int slot);
@@ -386,6 +395,11 @@ module madtom_dpa_tb;
         if (line_number == 1) begin
           if (line.len() == 0 || line[0] != "#")
             finish_fail($sformatf("%s line 1: no comment line", path));
+        end else if (line_number == 2) begin
+          fields = $sscanf(line, "overflow %d", value);
+          if (fields != 1 || value < 0)
+            finish_fail($sformatf("%s line 2: cannot read overflow line", path));
+          slot_overflow[slot] = value;
         end else if (line != "\n" && line != "") begin
           fields = $sscanf(line, "%d %d %d", row, column, value);
           if (fields != 3 || row < 0 || row > 255 || column < 0 || column > 255 || value < 0
@@ -395,8 +409,8 @@ module madtom_dpa_tb;
         end
       end
       $fclose(file);
-      if (line_number < 1)
-        finish_fail({path, " is empty"});
+      if (line_number < 2)
+        finish_fail({path, " is incomplete"});
     endtask
 
     // probe frames
@@ -1266,6 +1280,10 @@ module madtom_dpa_tb;
     static task csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                            output logic [31:0] value, input int limit = -1);
       int ticket;
+      if (write && address[7:2] == REG_STATUS_CLEAR[7:2] && data[0]) begin
+        overflow_expected = 0;
+        overflow_known = !driving;
+      end
       ticket = csr_issued;
       csr_issued++;
       csr_queue.push_back('{write: write, address: address, data: data,
@@ -1388,6 +1406,10 @@ module madtom_dpa_tb;
       @(negedge core_clk);
       core_rst_n = 0;
       core_reset_at = core_cycle;
+      if (!test_mode) begin
+        overflow_expected = 0;
+        overflow_known = 1;
+      end
     endtask
 
     static task core_reset_end();
@@ -1446,11 +1468,20 @@ module madtom_dpa_tb;
       expect_register(REG_LATE_WRITES, 0);
       expect_register(REG_FRAMING_ERRORS, framing);
       expect_register(REG_SKIPPED_FRAMES, skipped);
+      expect_overflow_closes();
       csr_read(REG_STATUS, status);
       if (status != ((32'd1 << STATUS_CONFIG_VALID) | (32'd1 << STATUS_ENABLED)
                      | ((framing != 0) ? (32'd1 << STATUS_FRAMING_ERROR) : 32'd0)
                      | ((cut_words != 0) ? (32'd1 << STATUS_DENSE) : 32'd0)))
         error($sformatf("STATUS is %h when idle", status));
+    endtask
+
+    static task expect_overflow_closes();
+      if (!overflow_known)
+        error("OVERFLOW_CLOSES has no expected value, a frame was cut or the counters cleared in mid-frame");
+      else
+        expect_register(REG_OVERFLOW_CLOSES, (overflow_expected > 65535) ? 65535 : overflow_expected,
+                        '1, " (droplets closed for overflow)");
     endtask
 
     static task expect_busy_status();
@@ -1474,6 +1505,10 @@ module madtom_dpa_tb;
       csr_read(REG_DEADLINE_CUTS, cuts);
       $display("flagged words %0d, DROPPED_RUNS %0d, DEADLINE_CUTS %0d", dense_words_seen, dropped,
                cuts);
+
+      // overflow closes follow the model only while no run is dropped
+      if (dropped == 0)
+        expect_overflow_closes();
       if (dropped == 0 && cuts == 0)
         error("words were flagged with neither a dropped run nor a deadline cut");
       if (cuts_most != 0 && (dropped != 0 || cuts < cuts_least || cuts > cuts_most))
@@ -1938,11 +1973,12 @@ module madtom_dpa_tb;
       logic [31:0] value;
       logic [31:0] params;
       int id;
-      logic [7:0] read_only [12] = '{REG_ID, REG_PARAMS, REG_CONFIG_STATUS, REG_STATUS,
+      logic [7:0] read_only [13] = '{REG_ID, REG_PARAMS, REG_CONFIG_STATUS, REG_STATUS,
                                       REG_FRAMES_DONE, REG_DENSE_WORDS, REG_DROPPED_RUNS,
                                       REG_DEADLINE_CUTS, REG_LATE_WRITES, REG_FRAMING_ERRORS,
-                                      REG_PHOTONS_PLACED, REG_SKIPPED_FRAMES};
-      logic [7:0] unmapped [5] = '{8'h48, 8'h4C, 8'h80, 8'hC4, 8'hFC};
+                                      REG_PHOTONS_PLACED, REG_SKIPPED_FRAMES,
+                                      REG_OVERFLOW_CLOSES};
+      logic [7:0] unmapped [5] = '{8'h4C, 8'h50, 8'h80, 8'hC4, 8'hFC};
 
       reset_both();
 
@@ -1981,9 +2017,9 @@ module madtom_dpa_tb;
       // reset values
       expect_register(REG_ID, ID_VALUE);
       csr_read(REG_PARAMS, params);
-      if (params != 32'h0000_0103)
+      if (params != 32'h0000_0203)
         error($sformatf("PARAMS is %h", params));
-      for (logic [7:0] address = REG_CONTROL; address <= REG_STATUS_CLEAR; address += 4)
+      for (logic [7:0] address = REG_CONTROL; address <= REG_OVERFLOW_CLOSES; address += 4)
         expect_register(address, 0, '1, " after reset");
 
       // access types
@@ -1997,6 +2033,7 @@ module madtom_dpa_tb;
       expect_register(REG_PARAMS, params);
       for (logic [7:0] address = REG_CONFIG_STATUS; address <= REG_SKIPPED_FRAMES; address += 4)
         expect_register(address, 0, '1, " after a write to a read-only register");
+      expect_register(REG_OVERFLOW_CLOSES, 0, '1, " after a write to a read-only register");
       csr_write(REG_COMMIT, 32'hFFFF_FFFE);
       expect_register(REG_COMMIT, 0);
       expect_register(REG_CONFIG_STATUS, 0);
@@ -2084,9 +2121,14 @@ module madtom_dpa_tb;
       drive_id = active.id;
       drive_beat = 0;
       last_started = active.id;
-      if (active.kind == KIND_FRAME && active.taken)
+      if (active.kind == KIND_FRAME && active.taken) begin
         expected.push_back('{id: active.id, slot: active.slot, alt_slot: active.alt_slot,
                              stress: active.stress, start: core_cycle});
+        if (active.beats == BEATS)
+          overflow_expected += slot_overflow[active.slot];
+        else
+          overflow_known = 0;
+      end
     end
 
     if (driving) begin
