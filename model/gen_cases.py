@@ -968,6 +968,173 @@ def merge_rate():
     return canvas, f"seed {seed}, 31 rows of 31 rings 8 columns apart, each absorbing a single", check
 
 
+# four hazards in one frame at T = 100
+
+# Rows 0 to 63 hold vertical droplets on every even column, rows 65 to 127 boxes over 5 words
+# with another droplet's hit in the fifth, rows 129 to 175 overflow closes made by the second
+# segment of a beat, and rows 178 to 255 two or three long droplets that close together.
+
+# Peak rows repeat every 16 droplets along a band. The listed patterns are random draws
+# that keep the write-combining buffer fullest while a row of closes writes its peaks, and
+# the bands after them draw their own.
+PEAK_PATTERNS = ("2120331220132033", "1100223021001231", "2301301101332312", "1001133220031332",
+                 "2322120010230332", "0011213030131320", "0121302030213212", "1113231021032203",
+                 "3132102212030032")
+
+
+def vertical_bands(rng, canvas, tops):
+    droplets = []
+    for number, top in enumerate(tops):
+        if number < len(PEAK_PATTERNS):
+            pattern = [int(digit) for digit in PEAK_PATTERNS[number]]
+        else:
+            pattern = [rng.randrange(4) for _ in range(16)]
+        for column in range(0, COLUMNS, 2):
+            peak = top + pattern[(column // 2) % 16]
+            for row in range(top, top + 4):
+                charge = rng.randint(700, 900) if row == peak else rng.randint(101, 150)
+                canvas.hit(row, column, charge, ("vertical", top, column))
+            droplets.append((("vertical", top, column), (peak, column)))
+    return droplets
+
+
+def box_neighbours(rng, canvas, tops):
+    plan = []
+    for top in tops:
+        for unit in range(10):
+            phase = rng.choice((1, 2, 3))
+            left = 25 * unit + 1
+            left += (phase - left) % 4
+            width = rng.choice({1: (16,), 2: (15, 16), 3: (14, 15)}[phase])
+            fifth = left - phase + 16
+            right = left + width - 1
+            reach = rng.randint(max(right + 2, left + 16), fifth + 3)
+
+            # a path over every column of the box, then spare pixels up to 16
+            rows = rng.randint(1, 4)
+            line = rng.randrange(rows)
+            pixels = []
+            for offset in range(width):
+                pixels.append((top + line, left + offset))
+                line = min(rows - 1, max(0, line + rng.choice((-1, 0, 1))))
+            while len(pixels) < 16 and rng.random() < 0.6:
+                row, column = rng.choice(pixels)
+                pixel = (min(top + rows - 1, max(top, row + rng.choice((-1, 1)))), column)
+                if pixel not in pixels:
+                    pixels.append(pixel)
+            group = ("box", top, unit)
+            for row, column in pixels:
+                canvas.hit(row, column, rng.randint(150, 1500), group)
+
+            # the neighbour's hit shares a row with the box's first column
+            row = min(r for r, c in pixels if c == left)
+            neighbour = [(row, reach)]
+            if rng.random() < 0.5:
+                neighbour.append((row, reach + 1))
+            for pixel in neighbour:
+                canvas.hit(pixel[0], pixel[1], rng.randint(1600, 4000), ("neighbour", top, unit))
+            plan.append((group, ("neighbour", top, unit), left, right))
+    return plan
+
+
+def second_segment_closes(rng, canvas, tops):
+    # Droplet A lies on the row above. The beat's first segment brings A to 16 pixels and its
+    # second would make 17, so A closes and the second starts B, which runs on under A past
+    # the next two beats.
+    plan = []
+    layouts = (((1,), 3), ((0,), 2), ((0,), 3), ((0, 1), 3))
+    for top in tops:
+        for unit in range(7):
+            row = top + 2
+            if unit == 0:
+                base = 200
+                above = [(row - 1, c) for c in range(200, 215)]
+                first = [(row, 201)]
+                second = [(row, c) for c in range(203, 214)]
+                below = ([(row + 1, 201)] + [(row + 1, c) for c in range(206, 213)]
+                         + [(row + 2, 206)] + [(row + 2, c) for c in range(208, 213)]
+                         + [(row + 3, 209), (row + 3, 211), (row + 4, 208)])
+            else:
+                base = 32 * (unit - 1) + 4 * rng.randrange(3)
+                offsets, start = rng.choice(layouts)
+                first = [(row, base + k) for k in offsets]
+                end = base + rng.randint(9, 13)
+                second = [(row, c) for c in range(base + start, end + 1)]
+                span = rng.randint(max(9, end - base), 16 - len(first))
+                begin = base + min(offsets) - rng.randint(0, 1) if min(offsets) else base
+                above = [(row - 1, c) for c in range(begin, begin + span)]
+                extra = 16 - len(first) - len(above)
+                columns = rng.sample(range(begin, begin + span), extra)
+                above += [(row - 2, c) for c in sorted(columns)]
+                below = [(row + 1, c) for c in range(base + 6, base + 6 + rng.randint(0, 5))]
+            # one group, since the droplets of a structure touch
+            group = ("overflow", top, unit)
+            for pixel in above + first + second + below:
+                canvas.hit(pixel[0], pixel[1], rng.randint(531, 1200), group)
+            plan.append((group, row, base, above[0]))
+    return plan
+
+
+def long_droplets(rng, canvas, tops):
+    plan = []
+    for number, top in enumerate(tops):
+        row = top + 1
+        if number == 0:
+            droplets = [((row, 40), (row, 41)), ((row, 52), (row, 53))]
+            charges = [(50000, 50000), (50000, 50000)]
+        else:
+            count = 2 + number % 2
+            starts = sorted(rng.sample(range(0, COLUMNS - 8, 12), count))
+            droplets = []
+            charges = []
+            for start in starts:
+                photons = rng.randint(120, 180)
+                low, high = photon_window(photons, canvas.config)
+                total = rng.randint(low, high)
+                size = rng.randint(max(2, -(-total // MAX_CHARGE)), 4)
+                droplets.append(tuple((row, start + k) for k in range(size)))
+                shares = [total // size + (k < total % size) for k in range(size)]
+                charges.append(tuple(shares))
+        for index, (pixels, shares) in enumerate(zip(droplets, charges)):
+            for pixel, charge in zip(pixels, shares):
+                canvas.hit(pixel[0], pixel[1], charge, ("long", top, index))
+            plan.append(("long", top, index))
+    return plan
+
+
+def hazards():
+    seed = 2900
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+    verticals = vertical_bands(rng, canvas, range(0, 64, 5))
+    boxes = box_neighbours(rng, canvas, range(66, 124, 6))
+    closes = second_segment_closes(rng, canvas, range(129, 170, 8))
+    longs = long_droplets(rng, canvas, range(178, 252, 16))
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        for group, peak in verticals:
+            droplet, = groups[group]
+            assert droplet.size == 4 and droplet.photons == 1 and droplet.written == {peak: 1}
+        for group, neighbour, left, right in boxes:
+            droplet, = groups[group]
+            assert droplet.assignment == "engine" and not droplet.tainted
+            assert (droplet.first_column, droplet.last_column) == (left, right)
+            assert droplet.last_column // 4 - droplet.first_column // 4 == 4
+            assert all(d.assignment in ("single", "engine") for d in groups[neighbour])
+        for group, row, base, corner in closes:
+            beat = [s for s in result.segments if s.row == row and s.first // 4 == base // 4]
+            assert [s.outcome for s in beat] == ["merge", "overflow"], group
+            closed = next(d for d in groups[group] if corner in d.pixels)
+            assert closed.overflow and closed.size == 16 and closed.close_row == row
+        for group in longs:
+            droplet, = groups[group]
+            assert droplet.assignment == "engine" and 100 <= droplet.photons <= 185
+
+    return canvas, (f"seed {seed}, vertical droplets with peaks at random rows, boxes over 5 words with a "
+                    "neighbour in the fifth, overflow closes by a second segment, long droplets side by side"), check
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [(f"workload_{k}", lambda k=k: workload(k)) for k in range(3)]
@@ -975,6 +1142,7 @@ def main():
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
     builders += [("merge_rate", merge_rate)]
+    builders += [("hazards", hazards)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:
         canvas, pattern, check = build()

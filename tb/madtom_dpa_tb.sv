@@ -2102,6 +2102,13 @@ module madtom_dpa_tb;
       csr_write(REG_STATUS_CLEAR, 32'd1);
       expect_counters(0);
       expect_register(REG_PHOTONS_PLACED, 0);
+
+      // hazard frame
+      play_frame(1, 0, id);
+      wait_quiet();
+      expect_counters(1);
+      csr_write(REG_STATUS_CLEAR, 32'd1);
+      expect_counters(0);
     endtask
 
   endclass
@@ -2270,7 +2277,7 @@ module madtom_dpa_tb;
       "reset_core":  names = '{"random_3"};
       "reset_reg":   names = '{"random_1"};
       "framing":     names = '{"random_0"};
-      "registers":   names = '{"random_0"};
+      "registers":   names = '{"random_0", "hazards"};
       default:       steps::finish_fail({"unknown test ", test});
     endcase
     foreach (names[index])
