@@ -2103,7 +2103,11 @@ module madtom_dpa_tb;
       expect_counters(0);
       expect_register(REG_PHOTONS_PLACED, 0);
 
-      // hazard frame
+      // The hazard frame follows a core reset, so that its droplets take the labels in their
+      // order after reset, in which more of its vertical bands fill the close lanes' queues.
+      core_reset_pulse(8);
+      wait_reg(16);
+      wait_delivered();
       play_frame(1, 0, id);
       wait_quiet();
       expect_counters(1);
