@@ -974,9 +974,9 @@ def merge_rate():
 # with another droplet's hit in the fifth, rows 129 to 175 overflow closes made by the second
 # segment of a beat, and rows 178 to 255 two or three long droplets that close together.
 
-# Peak rows repeat every 16 droplets along a band. The listed patterns are random draws
-# that keep the write-combining buffer fullest while a row of closes writes its peaks, and
-# the bands after them draw their own.
+# Peak rows repeat every 16 droplets along a band. The listed patterns are random draws,
+# kept because they fill the write queues of the close lanes, and the bands after them draw
+# their own.
 PEAK_PATTERNS = ("2120331220132033", "1100223021001231", "2301301101332312", "1001133220031332",
                  "2322120010230332", "0011213030131320", "0121302030213212", "1113231021032203",
                  "3132102212030032")
