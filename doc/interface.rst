@@ -8,11 +8,11 @@ Ports
 
 All pixel and count ports are synchronous to core_clk, and all register port signals to reg_clk.
 
-============== ===== ========= ==========================================================
+============== ===== ========= =========================================================================
 Port           Width Direction Description
-============== ===== ========= ==========================================================
+============== ===== ========= =========================================================================
 core_clk       1     in        Datapath clock, 800 MHz
-reg_clk        1     in        Register port clock, 100 MHz, asynchronous to core_clk
+reg_clk        1     in        Register port clock, any frequency up to 100 MHz and any phase to core_clk
 scan_clk       1     in        Scan shift clock, 100 MHz
 core_rst_n     1     in        Core domain reset, asynchronous, active low
 reg_rst_n      1     in        Register domain reset, asynchronous, active low
@@ -35,7 +35,7 @@ csr_addr       8     in        Byte address of a 32-bit register
 csr_wdata      32    in        Write data
 csr_rdata      32    out       Read data, valid while csr_ack is high
 csr_ack        1     out       Register acknowledge
-============== ===== ========= ==========================================================
+============== ===== ========= =========================================================================
 
 Timing is counted in cycles of the port's clock. A value that the block samples at the rising edge that ends cycle t is said to be on the bus in cycle t, and a value that the block drives from a register updated at the rising edge that starts cycle t is on the bus in cycle t.
 
@@ -73,7 +73,7 @@ A frame is 256 rows of 256 pixels. A row is 64 beats of 4 pixels, and a frame is
 
 A frame starts with a beat on which pix_valid and pix_sof are both high while no frame is in progress. Its beats then occupy 16,384 consecutive cycles: beat n is on the bus in cycle t0 + n, where t0 is the cycle of the start beat. pix_sor is high on beats 0, 64, 128 and so on, and low on all others, and pix_valid is high on every beat. Between frames pix_valid is low, and a gap of any length, including none, is allowed. A frame that starts in the cycle after the last beat of the previous frame follows it back to back.
 
-The block takes a frame only when it holds a configuration whose enable bit is set (see Configuration). A start beat that arrives without one is ignored, the frame is skipped, and SKIPPED_FRAMES counts it. No counts are produced for a skipped frame, and pix_valid stays free of framing checks until the next start beat.
+The block takes a frame only when it holds a configuration whose enable bit is set (see Configuration). A start beat that arrives without one is ignored and the frame is skipped. A skipped frame is never in progress, so every start beat that finds no enabled configuration counts in SKIPPED_FRAMES. No counts are produced for a skipped frame, and pix_valid stays free of framing checks until the next start beat.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -94,7 +94,7 @@ The counts of a taken frame that started in cycle t0 leave on the east bus in cy
 
 A count is the number of photons that the block assigns to the pixel, from 0 to 15, saturated at 15. How photons are found and assigned is given in the specification, section Function.
 
-cnt_dense is high on the four beats of each count-map word (16 pixels of one row, beats 4w to 4w + 3 of the row) whose counts were cut short. This happens when a run of pixels in the word could not be labeled, when the word lies in the bounding box of a droplet that touched such a run, and when the word lies in the bounding box of a droplet that was not completely placed by its deadline. The counts of a word without cnt_dense are exactly those of the specification. The 3 engines place 0.75 photons a cycle, which covers 0.1875 photons per pixel spread evenly over the frame. Denser frames, and droplets with more photons than an engine can place before their deadline, can be cut. DENSE_WORDS counts the flagged words, and the dense bit of STATUS is set by the first of them.
+cnt_dense is high on the four beats of each count-map word (16 pixels of one row, beats 4w to 4w + 3 of the row) whose counts were cut short. This happens when a run of pixels in the word could not be labeled, when the word lies in the bounding box of a droplet that touched such a run, and when the word lies in the bounding box of a droplet that was not completely placed by its deadline. The counts of a word without cnt_dense are exactly those of the specification. The 3 engines place 0.75 photons a cycle, which covers 0.1875 photons per pixel spread evenly over the frame. Denser frames, and droplets with more photons than an engine can place before their deadline, can be cut. After a frame denser than the rated load, words of droplets in the first 16 rows of the frame that follows it can also be flagged. DENSE_WORDS counts the flagged words, and the dense bit of STATUS is set by the first of them.
 
 A run is dropped when no label is free for it or when the table queue has no room for its beat's operations (specification, section Labeling). While either parity has fewer than two free labels, due closes take places in the table queue ahead of the beat, because only closes return labels. A run that joins live droplets, and so needs no new label, can then be dropped for want of room. For example, after a row of 128 single pixels has taken every label, a next row with a joining run under every other beat from 30 to 60 drops some of those runs, since the singles between them close at the same time. Only the joining runs are dropped, and only the words of the joins and of the singles that they touch are flagged. While both parities have two or more free labels, closes leave three places free for the beat.
 
@@ -108,42 +108,44 @@ Handshake
 
 Every access is a four-phase handshake. The requester raises csr_req with csr_we, csr_addr and csr_wdata valid, and holds all four until csr_ack is high. The block performs the access and raises csr_ack. For a read, csr_rdata holds the register's value for as long as csr_ack is high, and is zero otherwise. The requester then lowers csr_req, and the block lowers csr_ack when it sees csr_req low. A new request may be raised in the cycle after csr_ack is seen low.
 
-Registers that live in the reg_clk domain answer within 3 reg_clk cycles. Status registers are read from the core through a snapshot (see Clock domains), and their acknowledge waits for it, which takes up to about 12 reg_clk cycles, and longer while the core is held in reset. Bits 1 and 0 of csr_addr are ignored. A read of an unmapped address returns zero and a write to one, or to a read-only register, has no effect. Both are acknowledged as usual.
+Status registers are read from the core through a snapshot (see Clock domains and resets), and the acknowledge of a status read or of STATUS_CLEAR waits for the core. While both domains are out of reset, csr_ack is high at most 3 cycles after the first cycle in which csr_req is high, or at most 12 for the status registers and STATUS_CLEAR, and it falls at most 3 cycles after the first cycle in which csr_req is low. While the core is held in reset, a status access waits. Bits 1 and 0 of csr_addr are ignored. A read of an unmapped address returns zero and a write to one, or to a read-only register, has no effect. Both are acknowledged as usual.
 
 Register map
 ~~~~~~~~~~~~
+
+Bits that a row does not name are ignored when written and read as zero.
 
 ======= ================ ====== ============ ===========================================================
 Address Name             Access Reset value  Contents
 ======= ================ ====== ============ ===========================================================
 0x00    ID               RO     0x4D445041   Block identifier
 0x04    PARAMS           RO     0x00000103   Bits 15 to 8: version (1). Bits 7 to 0: number of placement engines (3)
-0x08    CONTROL          RW     0            Bit 0: enable. Other bits read as zero
+0x08    CONTROL          RW     0            Bit 0: enable
 0x0C    THRESHOLD        RW     0            Bits 15 to 0: a pixel is a hit when its charge is greater than this value
 0x10    ENERGY           RW     0            Bits 15 to 0: photon energy in charge units
 0x14    RECIP            RW     0            Bits 23 to 0: reciprocal of the photon energy, unsigned, with 20 fractional bits
 0x18    COMMIT           WO     0            Writing 1 to bit 0 commits the configuration (see Configuration). Reads return zero
 0x1C    CONFIG_STATUS    RO     0            Bit 0: a committed configuration is on its way to the core. Bit 1: the core holds a configuration
 0x20    STATUS           RO     0            Core status, see below
-0x24    FRAMES_DONE      RO     0            Frames taken since the last clear, 16 bits, wrapping
+0x24    FRAMES_DONE      RO     0            Frames taken since the last clear, each counted at its start beat, 16 bits, wrapping
 0x28    DENSE_WORDS      RO     0            Count-map words output with cnt_dense, 16 bits, saturating
 0x2C    DROPPED_RUNS     RO     0            Beats in which a run of pixels could not be labeled (one count a beat, even when both runs drop), 16 bits, saturating
 0x30    DEADLINE_CUTS    RO     0            Droplets not completely placed by their deadline, 16 bits, saturating
 0x34    LATE_WRITES      RO     0            Count-map writes discarded because their word had already been read out, 16 bits, saturating
 0x38    FRAMING_ERRORS   RO     0            Framing errors, 16 bits, saturating
-0x3C    PHOTONS_PLACED   RO     0            Photons assigned by placement (specification, section Assignment), 32 bits, wrapping
+0x3C    PHOTONS_PLACED   RO     0            Photons of every droplet that the specification's section Assignment gives to an engine, including those with N = 1 that close and dispatch writes directly. Photons that a deadline puts on one pixel at once (specification, section Deadlines and dense words) are not counted. 32 bits, wrapping
 0x40    SKIPPED_FRAMES   RO     0            Start beats ignored for want of an enabled configuration, 16 bits, saturating
 0x44    STATUS_CLEAR     WO     0            Writing 1 to bit 0 clears the sticky bits of STATUS and the counters from 0x24 to 0x40
 ======= ================ ====== ============ ===========================================================
 
-The engine count in PARAMS is the ENGINES parameter of the build. Photons that a deadline puts on one pixel at once (see the specification, section Deadlines and dense words) are not counted in PHOTONS_PLACED. The CONFIG_STATUS register is kept in the reg_clk domain. The registers from 0x20 to 0x40 are core status and are read through a snapshot. A write to STATUS_CLEAR also passes to the core, and is acknowledged once the core has cleared.
+The engine count in PARAMS is the ENGINES parameter of the build. The CONFIG_STATUS register is kept in the reg_clk domain. The registers from 0x20 to 0x40 are core status and are read through a snapshot. A write to STATUS_CLEAR also passes to the core, and is acknowledged once the core has cleared.
 
 STATUS bits:
 
 === ============== ===================================================================
 Bit Name           Meaning
 === ============== ===================================================================
-0   frame_active   A frame is being received on the west bus
+0   frame_active   A taken frame is being received on the west bus
 1   output_active  Counts are being sent on the east bus
 2   dense          At least one word was output with cnt_dense (sticky)
 3   framing_error  A framing error was seen (sticky)
@@ -157,7 +159,7 @@ Configuration
 
 CONTROL, THRESHOLD, ENERGY and RECIP are staging registers, and writing them has no effect on the core by itself. A write of 1 to COMMIT copies all four into the committed set, at once, and marks it for transfer. The transfer carries the whole committed set to the core, which keeps it and applies it at the start of the next frame that it takes. Each frame keeps the set that it started with until its last count has left, so a commit never changes a frame in progress, including its last droplets.
 
-A commit while an earlier set is still on its way replaces the committed set. The transfer in progress completes with the earlier set, and a second transfer follows with the new one. A commit never blocks the register port. When two or more sets reach the core before a frame starts, that frame takes the latest. The core can hold a set that no frame has yet taken, and CONFIG_STATUS bit 0 falls once the core has the latest committed set.
+A commit while an earlier set is still on its way replaces the committed set. The transfer in progress completes with the earlier set, and a second transfer follows with the new one. A commit never blocks the register port. While both domains are out of reset, the core holds a committed set at most 4 reg_clk cycles after csr_ack rises for its COMMIT, and at most 10 when an earlier transfer is still on its way. When two or more sets reach the core before a frame starts, that frame takes the latest. The core can hold a set that no frame has yet taken, and CONFIG_STATUS bit 0 falls once the core has the latest committed set.
 
 RECIP is used as written. The photon count of a droplet is its charge times RECIP divided by 2^20, rounded to nearest with ties up, and software is expected to write RECIP as 2^20 divided by ENERGY, rounded.
 
@@ -168,25 +170,28 @@ The reg_clk domain holds the register port, the staging registers, the committed
 
 core_rst_n and reg_rst_n are asynchronous and active low, and each is synchronized into its own domain. Each must be held low for at least 8 cycles of its own domain's clock, with that clock running, and both may be asserted together in any order. The two domains can be reset independently.
 
-========================= ======================================================== ======================================================
+========================= ======================================================== ========================================================
 Event                     core_clk domain                                          reg_clk domain
-========================= ======================================================== ======================================================
+========================= ======================================================== ========================================================
 core_rst_n low            All core state cleared. cnt_valid and the other count    Keeps running. Reg-domain registers answer as usual.
                           outputs go low within 3 cycles. The configuration is     A status read or STATUS_CLEAR waits until the core is
-                          lost, and so are all counters.                           out of reset. CONFIG_STATUS bit 1 falls.
+                          lost, and so are all counters.                           out of reset. CONFIG_STATUS bit 1 falls, and bit 0
+                                                                                   keeps its value.
 after core_rst_n rises    No frame is taken until a configuration has arrived.     The committed set, if there is one, is sent again
-                          The first counts leave 512 cycles after the next taken   without a new COMMIT.
-                          start beat.
+                          The first counts leave 512 cycles after the next taken   without a new COMMIT. CONFIG_STATUS bit 0 does not
+                          start beat.                                              rise for it.
 reg_rst_n low             Keeps running with the configuration it holds.           All reg-domain registers return to their reset values,
                                                                                    and any committed set is lost. csr_ack stays low, and
                                                                                    csr_req is ignored.
-after reg_rst_n rises     A transfer cut by the reset either delivered its whole   A request that is high in the first cycle after the
-                          set or none of it.                                       reset ends is accepted.
-========================= ======================================================== ======================================================
+after reg_rst_n rises     A transfer cut by the reset either delivered its whole   A request held high across the rise of reg_rst_n is
+                          set or none of it.                                       accepted, and csr_ack rises within 5 cycles of
+                                                                                   reg_rst_n rising, or within 10 for a status register
+                                                                                   or STATUS_CLEAR while the core is out of reset.
+========================= ======================================================== ========================================================
 
 A transfer cut by a reset of either side is never half applied and never applied twice: a handshake that finds its partner in reset returns to idle, and the set is sent again if the core still lacks it.
 
-The pixel and count buses take no transfer while the core is in reset. A beat on the west bus in a cycle in which the core is in reset is cleared in its port register and never taken, and the beat in the first cycle after the reset ends is sampled as usual. The register port takes no request while the reg_clk domain is in reset.
+The pixel and count buses take no transfer while the core is in reset. The west port registers clear pix_valid, pix_sof and pix_sor while the synchronized core reset is high, so no beat on the bus during a reset is taken. Beats are taken from the third rising edge of core_clk after core_rst_n rises, or the fourth when the release falls within a setup time of an edge. The register port takes no request while the reg_clk domain is in reset.
 
 Test mode
 ---------

@@ -182,7 +182,7 @@ Photon count and dispatch
 
 u_close takes two close records a cycle, one from each table bank, and computes N in two multiplier lanes. Each lane is a pipelined 20 by 24 multiplier, with the partial products reduced by a Dadda tree and summed by a prefix adder, then rounded to nearest with ties up and saturated. Single-pixel, overflow and tainted droplets write their count directly, and so does every other droplet with N = 1. Placement would put its one photon on the pixel with the largest charge, the lowest raster index winning a tie, which is the peak, so the direct write gives exactly the placed count and the droplet never occupies an engine. Every other droplet becomes an engine job and waits in a 32-entry queue for the lowest-numbered free engine. A job that finds the queue full, and a queued job 16 cycles before its deadline, get min(N, 15) on the peak with the box flagged dense, and each counts as a deadline cut. Expired jobs leave the queue through a register that holds one of them, so their peak writes follow one or two cycles later.
 
-Direct writes wait in a 4-entry queue for each lane. A write that finds its queue full is dropped and its word flagged dense, which the write-combining buffer is sized to avoid (see Ring and count map). The photon of a one-photon droplet is counted in PHOTONS_PLACED as if an engine had placed it. u_close hands each such photon to the next engine in turn, in the photon_written bit of the engine's job port, which is valid with or without a job. The engine counts it in a cycle in which it places no photon. With 3 engines and both lanes writing, an engine receives two in every three cycles, while placement leaves at least every other cycle free, so the backlog grows by at most one in six cycles. In the densest pattern, one-photon droplets on every other column of every other row, a row of closes lasts about 64 cycles and the next row closes none, so about 11 photons wait at most, within the engine's 4-bit count, which saturates at 15. No testbench run places photons while such a row closes.
+Direct writes wait in a 4-entry queue for each lane. A write that finds its queue full is dropped and its word flagged dense, which the write-combining buffer is sized to avoid (see Ring and count map). A droplet with N = 1 that Assignment gives to an engine has its photon counted in PHOTONS_PLACED as if an engine had placed it, unless its write is dropped. The photons of single-pixel, overflow and tainted droplets are not counted. u_close hands each counted photon to the next engine in turn, in the photon_written bit of the engine's job port, which is valid with or without a job. The engine counts it in a cycle in which it places no photon. With 3 engines and both lanes writing, an engine receives two in every three cycles, while placement leaves at least every other cycle free, so the backlog grows by at most one in six cycles. Counted droplets have at least two pixels, and their densest pattern is one two-pixel droplet in every 6 pixels, for example vertical pairs on every even column in two rows of every three. The 128 pairs close in the row below them, two a cycle for 64 cycles, and the next two rows close none. An engine that places photons throughout that row receives 43 of the photons and counts at least 32, so at most 11 wait, within the engine's 4-bit count, which saturates at 15. The 128 cycles without closes leave 64 free cycles to count them. No testbench run places photons while such a row closes.
 
 Placement engines
 ~~~~~~~~~~~~~~~~~
@@ -221,7 +221,7 @@ The two functional clocks are asynchronous. Each domain's root is a test clock m
 
 Crossings use two-flop synchronizers behind a wrapper. A configuration set and a status snapshot cross as data held stable between a four-phase request and its acknowledge, so only the request and acknowledge levels are synchronized. The reset synchronizers assert asynchronously and release synchronously, and test_mode holds the synchronized resets inactive. All other registers reset synchronously or not at all, since the kit's scan flip-flop has no asynchronous reset.
 
-The port registers of the pixel and count buses are on the core reset. In reset the west port registers clear pix_valid, pix_sof and pix_sor and keep sampling pix_data, so no beat that is on the bus while the core is in reset is ever taken, and the core sees the beat of the first cycle after the reset ends. The east port registers clear cnt_valid, cnt_sof, cnt_sor and cnt_dense, and cnt_data follows one cycle later from the cleared output stage. The register port's csr_ack and csr_rdata come from registers in u_csr on the reg_clk reset, and csr_req, csr_we, csr_addr and csr_wdata are registered before any use.
+The port registers of the pixel and count buses are on the core reset. In reset the west port registers clear pix_valid, pix_sof and pix_sor and keep sampling pix_data, so no beat that is on the bus while the core is in reset is ever taken. The synchronized reset falls two rising edges of core_clk after core_rst_n rises, or three when the release falls within a setup time of an edge, so the port registers also clear at those edges. The east port registers clear cnt_valid, cnt_sof, cnt_sor and cnt_dense, and cnt_data follows one cycle later from the cleared output stage. The register port's csr_ack and csr_rdata come from registers in u_csr on the reg_clk reset, and csr_req, csr_we, csr_addr and csr_wdata are registered before any use.
 
 Modes
 ~~~~~
