@@ -119,7 +119,7 @@ Bits that a row does not name are ignored when written and read as zero.
 Address Name             Access Reset value  Contents
 ======= ================ ====== ============ ===========================================================
 0x00    ID               RO     0x4D445041   Block identifier
-0x04    PARAMS           RO     0x00000103   Bits 15 to 8: version (1). Bits 7 to 0: number of placement engines (3)
+0x04    PARAMS           RO     0x00000203   Bits 15 to 8: version (2). Bits 7 to 0: number of placement engines (3)
 0x08    CONTROL          RW     0            Bit 0: enable
 0x0C    THRESHOLD        RW     0            Bits 15 to 0: a pixel is a hit when its charge is greater than this value
 0x10    ENERGY           RW     0            Bits 15 to 0: photon energy in charge units
@@ -135,10 +135,11 @@ Address Name             Access Reset value  Contents
 0x38    FRAMING_ERRORS   RO     0            Framing errors, 16 bits, saturating
 0x3C    PHOTONS_PLACED   RO     0            Photons of every droplet that the specification's section Assignment gives to an engine, including those with N = 1 that close and dispatch writes directly. Photons that a deadline puts on one pixel at once (specification, section Deadlines and dense words) are not counted. 32 bits, wrapping
 0x40    SKIPPED_FRAMES   RO     0            Start beats ignored for want of an enabled configuration, 16 bits, saturating
-0x44    STATUS_CLEAR     WO     0            Writing 1 to bit 0 clears the sticky bits of STATUS and the counters from 0x24 to 0x40
+0x44    STATUS_CLEAR     WO     0            Writing 1 to bit 0 clears the sticky bits of STATUS, the counters from 0x24 to 0x40 and OVERFLOW_CLOSES
+0x48    OVERFLOW_CLOSES  RO     0            Droplets closed for overflow (specification, section Hits and droplets), 16 bits, saturating
 ======= ================ ====== ============ ===========================================================
 
-The engine count in PARAMS is the ENGINES parameter of the build. The CONFIG_STATUS register is kept in the reg_clk domain. The registers from 0x20 to 0x40 are core status and are read through a snapshot. A write to STATUS_CLEAR also passes to the core, and is acknowledged once the core has cleared.
+The engine count in PARAMS is the ENGINES parameter of the build. The CONFIG_STATUS register is kept in the reg_clk domain. The registers from 0x20 to 0x40 and OVERFLOW_CLOSES at 0x48 are core status and are read through a snapshot. A write to STATUS_CLEAR also passes to the core, and is acknowledged once the core has cleared.
 
 STATUS bits:
 
