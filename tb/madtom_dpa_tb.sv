@@ -627,15 +627,14 @@ module madtom_dpa_tb;
       end
     endfunction
 
-    // Singles on the right of row 255 of one frame, and on the left of row 0 of the next, so
-    // that row 0 starts its droplets while row 255 still holds its labels.
-    static function void make_boundary_pair(input int slot, input config_t settings,
-                                            input int held, input int started);
+    // Singles on the left of row 0 and on the right of row 255, so that row 0 of the next
+    // frame starts its droplets while row 255 still holds its labels.
+    static function void make_boundary_frame(input int slot, input config_t settings,
+                                             input int started, input int held,
+                                             input string name);
       int charge;
-      clear_slot(slot, $sformatf("row 255 of %0d singles", held));
-      clear_slot(slot + 1, $sformatf("row 0 of %0d singles", started));
+      clear_slot(slot, name);
       slot_config[slot] = settings;
-      slot_config[slot + 1] = settings;
       for (int single = 0; single < held; single++) begin
         charge = 900 + probe_charge(255, single) % 200;
         put_pixel(slot, 255, 254 - 2 * single, charge);
@@ -643,8 +642,8 @@ module madtom_dpa_tb;
       end
       for (int single = 0; single < started; single++) begin
         charge = 900 + probe_charge(0, single) % 200;
-        put_pixel(slot + 1, 0, 2 * single, charge);
-        set_count(slot + 1, 0, 2 * single, photon_count(charge, settings));
+        put_pixel(slot, 0, 2 * single, charge);
+        set_count(slot, 0, 2 * single, photon_count(charge, settings));
       end
     endfunction
 
@@ -743,9 +742,9 @@ module madtom_dpa_tb;
 
     // Each band opens with 128 singles, which take every label. In its next row a run under
     // every other beat from 30 to 60 joins two of them, while the singles of the beats
-    // between close. With labels short the closes go ahead of the joins in the table queue,
-    // which then has no room for some joins, and those are dropped. The band's fourth row
-    // holds 128 new singles, which find their labels free again.
+    // between close, so the table queue takes closes and joins together while no label is
+    // free. A join needs no label and the live droplets never pass 128, so no join may be
+    // dropped. The band's fourth row holds 128 new singles, which find their labels free again.
     static function void make_short_frame(input int slot, input config_t settings,
                                           input string name);
       clear_slot(slot, name);
@@ -1532,45 +1531,29 @@ module madtom_dpa_tb;
         expect_counters(2, 0, 0, cut_boxes.size(), cut_word.size());
     endtask
 
-    // Only joining runs may be dropped, and only the words of the band's first two rows
-    // under the joins are flagged.
     static task run_labels_short();
       int id;
       logic [31:0] dropped;
       int joins;
-      int flagged;
 
       csr_write(REG_STATUS_CLEAR, 32'd1);
       dense_words_seen = 0;
-      play_frame(SHORT_SLOT, 0, id, 1);
+      play_frame(SHORT_SLOT, 0, id);
       wait_quiet();
 
       joins = 0;
       for (int band = 0; band < SHORT_BANDS; band++)
         for (int beat = 30; beat <= 60; beat += 2)
           joins++;
-      flagged = 0;
-      for (int word = 0; word < BEATS / 4; word++)
-        if (frame_dense[word]) begin
-          bit expected_place;
-          expected_place = 0;
-          for (int band = 0; band < SHORT_BANDS; band++)
-            if (word / 16 >= short_top(band) && word / 16 <= short_top(band) + 1
-                && word % 16 >= 7)
-              expected_place = 1;
-          if (!expected_place)
-            error($sformatf("short frame row %0d word %0d flagged outside the joins",
-                            word / 16, word % 16));
-          flagged++;
-        end
-
       csr_read(REG_DROPPED_RUNS, dropped);
-      $display("short frame: %0d of %0d joins dropped, %0d words flagged", dropped, joins, flagged);
-      if (dropped == 0 || dropped > joins)
-        error($sformatf("DROPPED_RUNS is %0d after the short frame, expected 1 to %0d",
-                        dropped, joins));
+      $display("short frame: %0d of %0d joins dropped, %0d words flagged", dropped, joins,
+               dense_words_seen);
+      if (dropped != 0)
+        error($sformatf("DROPPED_RUNS is %0d after the short frame, expected 0", dropped));
+      if (dense_words_seen != 0)
+        error($sformatf("short frame: %0d words flagged, expected none", dense_words_seen));
       expect_register(REG_FRAMES_DONE, 1);
-      expect_register(REG_DENSE_WORDS, flagged);
+      expect_register(REG_DENSE_WORDS, 0);
       expect_register(REG_DEADLINE_CUTS, 0);
       expect_register(REG_LATE_WRITES, 0);
     endtask
@@ -1596,21 +1579,45 @@ module madtom_dpa_tb;
       expect_counters(frames);
     endtask
 
-    // Labels held at the end of row 255 and runs started by row 0 of the next frame. The pass
-    // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
-    // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
-    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words, unless
-    // 64 idle cycles leave time for all 128 closes. 64 and 128 drop runs in 23 beats after
-    // these pairs. The last band then checks that the pass closes in column order.
+    // Labels held at the end of row 255 and runs started by row 0 of the next frame, in the
+    // pairs below. Each frame holds row 0 of one pair and row 255 of the next, and slots 2
+    // and 3 take turns, so a slot is rebuilt once its frame has left the east bus. Together
+    // the two rows never hold more than 128 live droplets, so no pair may drop a run, with or
+    // without idle cycles between the frames. With 128 and 128 every label is held when row 0
+    // starts. The last band then checks that the pass closes in column order.
     static task run_frame_boundary();
+      int held [7] = '{64, 65, 73, 74, 128, 128, 64};
+      int started [7] = '{64, 64, 64, 64, 128, 128, 128};
+      int gap [7] = '{0, 0, 0, 0, 0, 64, 0};
+      int id;
+      int slot;
+      logic [31:0] dropped;
+
       reset_both();
-      expect_boundary(64, 64, 0, 0);
-      expect_boundary(65, 64, 0, 0);
-      expect_boundary(73, 64, 0, 0);
-      expect_boundary(74, 64, 1, 1);
-      expect_boundary(128, 128, 32, 15);
-      expect_boundary(128, 128, 0, 0, 64);
-      expect_boundary(64, 128, 23, 7);
+      dense_words_seen = 0;
+      make_boundary_frame(2, MERGE_CONFIG, 0, held[0], $sformatf("row 255 of %0d singles", held[0]));
+      play_frame(2, 0, id);
+      for (int pair = 0; pair < 7; pair++) begin
+        slot = 2 + (pair + 1) % 2;
+        if (pair > 0)
+          wait_output_beat(id - 1, BEATS);
+        make_boundary_frame(slot, MERGE_CONFIG, started[pair], (pair < 6) ? held[pair + 1] : 0,
+                            $sformatf("row 0 of %0d singles after %0d, gap %0d", started[pair],
+                                      held[pair], gap[pair]));
+        play_frame(slot, gap[pair], id);
+      end
+      wait_quiet();
+
+      csr_read(REG_DROPPED_RUNS, dropped);
+      $display("frame boundary: DROPPED_RUNS %0d, %0d words flagged", dropped, dense_words_seen);
+      if (dropped != 0)
+        error($sformatf("frame boundary: DROPPED_RUNS is %0d, expected 0", dropped));
+      if (dense_words_seen != 0)
+        error($sformatf("frame boundary: %0d words flagged, expected none", dense_words_seen));
+      expect_register(REG_FRAMES_DONE, 8);
+      expect_register(REG_DENSE_WORDS, 0);
+      expect_register(REG_DEADLINE_CUTS, 0);
+      expect_register(REG_LATE_WRITES, 0);
       expect_last_band();
     endtask
 
@@ -1630,38 +1637,6 @@ module madtom_dpa_tb;
       expect_register(REG_LATE_WRITES, 0);
       if (dense_words_seen != 0)
         error($sformatf("last band: %0d words flagged", dense_words_seen));
-    endtask
-
-    // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
-    static task expect_boundary(input int held, input int started, input int beats,
-                                input int words, input int gap = 0);
-      int id;
-      int flagged;
-      logic [31:0] dropped;
-
-      csr_write(REG_STATUS_CLEAR, 32'd1);
-      dense_words_seen = 0;
-      make_boundary_pair(2, MERGE_CONFIG, held, started);
-      play_frame(2, 0, id);
-      play_frame(3, gap, id, beats != 0);
-      wait_quiet();
-
-      flagged = 0;
-      for (int word = 0; word < 16; word++)
-        flagged += int'(frame_dense[word]);
-      if (dense_words_seen != words || flagged != words)
-        error($sformatf("%0d and %0d singles, gap %0d: %0d words flagged, %0d of them in row 0, expected %0d",
-                        held, started, gap, dense_words_seen, flagged, words));
-      csr_read(REG_DROPPED_RUNS, dropped);
-      if (dropped != beats)
-        error($sformatf("%0d and %0d singles, gap %0d: DROPPED_RUNS is %0d, expected %0d", held,
-                        started, gap, dropped, beats));
-      $display("frame boundary, %0d and %0d singles, gap %0d: DROPPED_RUNS %0d, %0d words flagged",
-               held, started, gap, dropped, dense_words_seen);
-      expect_register(REG_FRAMES_DONE, 2);
-      expect_register(REG_DENSE_WORDS, words);
-      expect_register(REG_DEADLINE_CUTS, 0);
-      expect_register(REG_LATE_WRITES, 0);
     endtask
 
     static task run_frame_edges();
