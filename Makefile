@@ -155,13 +155,7 @@ signoff: gds views
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-checks: check_floorplan check_clock check_cells check_loop scan_shift four_state merge_rate
-
-# The bench's merge_rate frame runs here, because the sign-off bench already
-# holds the twelve runs that the command takes.
-.PHONY: merge_rate
-merge_rate:
-	bash scripts/merge_rate.sh
+checks: check_floorplan check_clock check_cells check_loop scan_shift four_state
 
 .PHONY: ci
 ci:

@@ -968,13 +968,44 @@ def merge_rate():
     return canvas, f"seed {seed}, 31 rows of 31 rings 8 columns apart, each absorbing a single", check
 
 
+# the folded additions of the table queue, at every column offset of an 8-column pitch
+
+def fold():
+    seed = 2900
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+    units = []
+    for offset in range(8):
+        top = 16 * offset + 6
+        for k in range(31):
+            left = 8 * k + offset
+            group = ("fold", offset, k)
+
+            # at offsets 2 and 6 the run's last pixel shares a beat with the next unit's run
+            pixels = [(top, left), (top, left + 6)] + [(top + 1, left + c) for c in range(1, 7)]
+            for row, column in pixels:
+                canvas.hit(row, column, rng.randint(101, 250), group)
+            units.append(group)
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        assert len(groups) == len(units)
+        for group in units:
+            droplet, = groups[group]
+            assert droplet.size == 8 and not droplet.tainted and 1 <= droplet.photons <= 2
+        merges = [s for s in result.segments if s.live_neighbours == 2]
+        assert len(merges) == len(units)
+
+    return canvas, f"seed {seed}, 31 two-row droplets 8 columns apart at each of the 8 offsets", check
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [(f"workload_{k}", lambda k=k: workload(k)) for k in range(3)]
     builders += [("shapes", shapes), ("singles", singles), ("blocks", blocks),
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
-    builders += [("merge_rate", merge_rate)]
+    builders += [("merge_rate", merge_rate), ("fold", fold)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:
         canvas, pattern, check = build()

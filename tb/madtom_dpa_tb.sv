@@ -7,7 +7,7 @@ module madtom_dpa_tb;
   localparam int READ_LEAD = 7;
   localparam int DEADLINE_MARGIN = 48;
   localparam int PHOTON_CYCLES = 2;
-  localparam int SLOTS = 7;
+  localparam int SLOTS = 9;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
@@ -15,6 +15,9 @@ module madtom_dpa_tb;
 
   // Slots 2 and 3 are rewritten by the frame-boundary run, so the short frame has its own.
   localparam int SHORT_SLOT = 6;
+
+  // first slot of the cases that a run plays after its bench-made frames
+  localparam int ADDED_SLOT = 7;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
@@ -1579,6 +1582,15 @@ module madtom_dpa_tb;
       expect_counters(frames);
     endtask
 
+    static task run_slots(input int slots [$]);
+      int id;
+      reset_both();
+      foreach (slots[index])
+        play_frame(slots[index], 0, id);
+      wait_quiet();
+      expect_counters(slots.size());
+    endtask
+
     // Labels held at the end of row 255 and runs started by row 0 of the next frame, in the
     // pairs below. Each frame holds row 0 of one pair and row 255 of the next, and slots 2
     // and 3 take turns, so a slot is rebuilt once its frame has left the east bus. Together
@@ -2183,6 +2195,7 @@ module madtom_dpa_tb;
     string test;
     string dir;
     string names [$];
+    string added [$];
 
     if ($value$plusargs("cases=%s", dir))
       cases_dir = dir;
@@ -2199,7 +2212,6 @@ module madtom_dpa_tb;
       "exhaust":     names = '{"exhaust", "random_1"};
       "deadline":    names = '{"deadline", "random_2"};
       "config":      names = '{"config_a", "config_b"};
-      "merge_rate":  names = '{"merge_rate"};
       "reset_core":  names = '{"random_3"};
       "reset_reg":   names = '{"random_1"};
       "framing":     names = '{"random_0"};
@@ -2208,6 +2220,12 @@ module madtom_dpa_tb;
     endcase
     foreach (names[index])
       steps::load_case(names[index], index);
+    case (test)
+      "singles": added = '{"merge_rate", "fold"};
+      default:   ;
+    endcase
+    foreach (added[index])
+      steps::load_case(added[index], ADDED_SLOT + index);
     steps::make_probe(4, PROBE_P, "probe under P");
     steps::make_probe(5, PROBE_Q, "probe under Q");
 
@@ -2246,7 +2264,7 @@ module madtom_dpa_tb;
     case (test)
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
-      "singles":     steps::run_frames(4);
+      "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1});
       "blocks":      steps::run_frames(3);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
@@ -2256,7 +2274,6 @@ module madtom_dpa_tb;
       end
       "deadline":    steps::run_deadline();
       "config":      steps::run_config();
-      "merge_rate":  steps::run_frames(1);
       "reset_core":  steps::run_reset_core();
       "reset_reg":   steps::run_reset_reg();
       "framing":     steps::run_framing();
