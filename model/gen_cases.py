@@ -999,6 +999,30 @@ def fold():
     return canvas, f"seed {seed}, 31 two-row droplets 8 columns apart at each of the 8 offsets", check
 
 
+# frames far above the rated load, in which every pixel is a hit with a given probability
+
+DENSE = Config(threshold=100, energy=1000, recip=1049)
+DENSE_FRAMES = 7
+
+
+def dense(index):
+    seed = 3100 + index
+    probability = 0.6 + 0.025 * index
+    rng = random.Random(seed)
+    canvas = Canvas(DENSE)
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            if rng.random() < probability:
+                canvas.frame[row][column] = rng.randint(DENSE.threshold + 1, MAX_CHARGE)
+
+    def check(result):
+        hits = sum(droplet.size for droplet in result.droplets)
+        assert abs(hits / (ROWS * COLUMNS) - probability) < 0.01
+        assert sum(droplet.overflow for droplet in result.droplets) > 1000
+
+    return canvas, f"seed {seed}, every pixel a hit with probability {probability:.3f}", check
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     builders = [(f"workload_{k}", lambda k=k: workload(k)) for k in range(3)]
@@ -1006,6 +1030,7 @@ def main():
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
     builders += [("merge_rate", merge_rate), ("fold", fold)]
+    builders += [(f"dense_{k}", lambda k=k: dense(k)) for k in range(DENSE_FRAMES)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:
         canvas, pattern, check = build()

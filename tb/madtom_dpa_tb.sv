@@ -7,7 +7,7 @@ module madtom_dpa_tb;
   localparam int READ_LEAD = 7;
   localparam int DEADLINE_MARGIN = 48;
   localparam int PHOTON_CYCLES = 2;
-  localparam int SLOTS = 9;
+  localparam int SLOTS = 14;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
@@ -18,6 +18,7 @@ module madtom_dpa_tb;
 
   // first slot of the cases that a run plays after its bench-made frames
   localparam int ADDED_SLOT = 7;
+  localparam int DENSE_FRAMES = 7;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
@@ -1198,6 +1199,16 @@ module madtom_dpa_tb;
         photons += int'(cnt_data[4 * lane +: 4]);
       frame_photons[current.id] += photons;
 
+      // Every count goes to a hit, so a flagged word too holds nothing below the threshold.
+      if (cnt_dense && current.alt_slot < 0)
+        for (int lane = 0; lane < 4; lane++) begin
+          row = output_beat / 64;
+          column = 4 * (output_beat % 64) + lane;
+          if (cnt_data[4 * lane +: 4] != 0 && !is_hit(current.slot, row, column))
+            error($sformatf("%s row %0d column %0d: count %0d on a pixel below the threshold",
+                            frame_label(current), row, column, cnt_data[4 * lane +: 4]));
+        end
+
       if (!cnt_dense || word_cut) begin
         want = count_beat[current.slot][output_beat];
         if (current.alt_slot >= 0) begin
@@ -1589,6 +1600,36 @@ module madtom_dpa_tb;
         play_frame(slots[index], 0, id);
       wait_quiet();
       expect_counters(slots.size());
+    endtask
+
+    // Frames far above the rated load, back to back with rising density. Any word may be cut
+    // short, but then it must be flagged before it is read, and every word without the flag
+    // holds the model's counts.
+    static task run_dense(input int first, input int frames);
+      int id;
+      logic [31:0] status;
+      logic [31:0] dropped;
+      logic [31:0] cuts;
+      logic [31:0] late;
+
+      reset_both();
+      dense_words_seen = 0;
+      for (int slot = first; slot < first + frames; slot++)
+        play_frame(slot, 0, id, 1);
+      wait_quiet();
+
+      expect_register(REG_FRAMES_DONE, frames);
+      expect_register(REG_DENSE_WORDS, dense_words_seen, 32'hFFFF, " (words flagged on the bus)");
+      expect_register(REG_FRAMING_ERRORS, 0);
+      csr_read(REG_DROPPED_RUNS, dropped);
+      csr_read(REG_DEADLINE_CUTS, cuts);
+      csr_read(REG_LATE_WRITES, late);
+      $display("dense frames: flagged words %0d, DROPPED_RUNS %0d, DEADLINE_CUTS %0d, LATE_WRITES %0d",
+               dense_words_seen, dropped, cuts, late);
+      csr_read(REG_STATUS, status);
+      if (status[STATUS_DENSE] != (dense_words_seen != 0) || status[STATUS_LATE_WRITE] != (late != 0)
+          || status[STATUS_FRAMING_ERROR])
+        error($sformatf("STATUS is %h after the dense frames", status));
     endtask
 
     // Labels held at the end of row 255 and runs started by row 0 of the next frame, in the
@@ -2222,6 +2263,8 @@ module madtom_dpa_tb;
       steps::load_case(names[index], index);
     case (test)
       "singles": added = '{"merge_rate", "fold"};
+      "exhaust": for (int k = 0; k < DENSE_FRAMES; k++)
+                   added.push_back($sformatf("dense_%0d", k));
       default:   ;
     endcase
     foreach (added[index])
@@ -2271,6 +2314,7 @@ module madtom_dpa_tb;
         steps::run_pair(1);
         steps::run_frame_boundary();
         steps::run_labels_short();
+        steps::run_dense(ADDED_SLOT, DENSE_FRAMES);
       end
       "deadline":    steps::run_deadline();
       "config":      steps::run_config();
