@@ -7,7 +7,7 @@ module madtom_dpa_tb;
   localparam int READ_LEAD = 7;
   localparam int DEADLINE_MARGIN = 48;
   localparam int PHOTON_CYCLES = 2;
-  localparam int SLOTS = 7;
+  localparam int SLOTS = 14;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
@@ -15,6 +15,10 @@ module madtom_dpa_tb;
 
   // Slots 2 and 3 are rewritten by the frame-boundary run, so the short frame has its own.
   localparam int SHORT_SLOT = 6;
+
+  // first slot of the cases that a run plays after its bench-made frames
+  localparam int ADDED_SLOT = 7;
+  localparam int DENSE_FRAMES = 7;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
@@ -641,15 +645,14 @@ module madtom_dpa_tb;
       end
     endfunction
 
-    // Singles on the right of row 255 of one frame, and on the left of row 0 of the next, so
-    // that row 0 starts its droplets while row 255 still holds its labels.
-    static function void make_boundary_pair(input int slot, input config_t settings,
-                                            input int held, input int started);
+    // Singles on the left of row 0 and on the right of row 255, so that row 0 of the next
+    // frame starts its droplets while row 255 still holds its labels.
+    static function void make_boundary_frame(input int slot, input config_t settings,
+                                             input int started, input int held,
+                                             input string name);
       int charge;
-      clear_slot(slot, $sformatf("row 255 of %0d singles", held));
-      clear_slot(slot + 1, $sformatf("row 0 of %0d singles", started));
+      clear_slot(slot, name);
       slot_config[slot] = settings;
-      slot_config[slot + 1] = settings;
       for (int single = 0; single < held; single++) begin
         charge = 900 + probe_charge(255, single) % 200;
         put_pixel(slot, 255, 254 - 2 * single, charge);
@@ -657,8 +660,8 @@ module madtom_dpa_tb;
       end
       for (int single = 0; single < started; single++) begin
         charge = 900 + probe_charge(0, single) % 200;
-        put_pixel(slot + 1, 0, 2 * single, charge);
-        set_count(slot + 1, 0, 2 * single, photon_count(charge, settings));
+        put_pixel(slot, 0, 2 * single, charge);
+        set_count(slot, 0, 2 * single, photon_count(charge, settings));
       end
     endfunction
 
@@ -757,9 +760,9 @@ module madtom_dpa_tb;
 
     // Each band opens with 128 singles, which take every label. In its next row a run under
     // every other beat from 30 to 60 joins two of them, while the singles of the beats
-    // between close. With labels short the closes go ahead of the joins in the table queue,
-    // which then has no room for some joins, and those are dropped. The band's fourth row
-    // holds 128 new singles, which find their labels free again.
+    // between close, so the table queue takes closes and joins together while no label is
+    // free. A join needs no label and the live droplets never pass 128, so no join may be
+    // dropped. The band's fourth row holds 128 new singles, which find their labels free again.
     static function void make_short_frame(input int slot, input config_t settings,
                                           input string name);
       clear_slot(slot, name);
@@ -1210,6 +1213,16 @@ module madtom_dpa_tb;
         photons += int'(cnt_data[4 * lane +: 4]);
       frame_photons[current.id] += photons;
 
+      // Every count goes to a hit, so a flagged word too holds nothing below the threshold.
+      if (cnt_dense && current.alt_slot < 0)
+        for (int lane = 0; lane < 4; lane++) begin
+          row = output_beat / 64;
+          column = 4 * (output_beat % 64) + lane;
+          if (cnt_data[4 * lane +: 4] != 0 && !is_hit(current.slot, row, column))
+            error($sformatf("%s row %0d column %0d: count %0d on a pixel below the threshold",
+                            frame_label(current), row, column, cnt_data[4 * lane +: 4]));
+        end
+
       if (!cnt_dense || word_cut) begin
         want = count_beat[current.slot][output_beat];
         if (current.alt_slot >= 0) begin
@@ -1567,45 +1580,29 @@ module madtom_dpa_tb;
         expect_counters(2, 0, 0, cut_boxes.size(), cut_word.size());
     endtask
 
-    // Only joining runs may be dropped, and only the words of the band's first two rows
-    // under the joins are flagged.
     static task run_labels_short();
       int id;
       logic [31:0] dropped;
       int joins;
-      int flagged;
 
       csr_write(REG_STATUS_CLEAR, 32'd1);
       dense_words_seen = 0;
-      play_frame(SHORT_SLOT, 0, id, 1);
+      play_frame(SHORT_SLOT, 0, id);
       wait_quiet();
 
       joins = 0;
       for (int band = 0; band < SHORT_BANDS; band++)
         for (int beat = 30; beat <= 60; beat += 2)
           joins++;
-      flagged = 0;
-      for (int word = 0; word < BEATS / 4; word++)
-        if (frame_dense[word]) begin
-          bit expected_place;
-          expected_place = 0;
-          for (int band = 0; band < SHORT_BANDS; band++)
-            if (word / 16 >= short_top(band) && word / 16 <= short_top(band) + 1
-                && word % 16 >= 7)
-              expected_place = 1;
-          if (!expected_place)
-            error($sformatf("short frame row %0d word %0d flagged outside the joins",
-                            word / 16, word % 16));
-          flagged++;
-        end
-
       csr_read(REG_DROPPED_RUNS, dropped);
-      $display("short frame: %0d of %0d joins dropped, %0d words flagged", dropped, joins, flagged);
-      if (dropped == 0 || dropped > joins)
-        error($sformatf("DROPPED_RUNS is %0d after the short frame, expected 1 to %0d",
-                        dropped, joins));
+      $display("short frame: %0d of %0d joins dropped, %0d words flagged", dropped, joins,
+               dense_words_seen);
+      if (dropped != 0)
+        error($sformatf("DROPPED_RUNS is %0d after the short frame, expected 0", dropped));
+      if (dense_words_seen != 0)
+        error($sformatf("short frame: %0d words flagged, expected none", dense_words_seen));
       expect_register(REG_FRAMES_DONE, 1);
-      expect_register(REG_DENSE_WORDS, flagged);
+      expect_register(REG_DENSE_WORDS, 0);
       expect_register(REG_DEADLINE_CUTS, 0);
       expect_register(REG_LATE_WRITES, 0);
     endtask
@@ -1631,21 +1628,84 @@ module madtom_dpa_tb;
       expect_counters(frames);
     endtask
 
-    // Labels held at the end of row 255 and runs started by row 0 of the next frame. The pass
-    // after row 255 returns up to 9 labels before row 0's own operations fill the table queue,
-    // so 73 and 64 lose nothing and 74 and 64 drop exactly one run. With 128 and 128 every
-    // label is held when row 0 starts, and row 0 drops runs in 32 beats over 15 words, unless
-    // 64 idle cycles leave time for all 128 closes. 64 and 128 drop runs in 23 beats after
-    // these pairs. The last band then checks that the pass closes in column order.
-    static task run_frame_boundary();
+    static task run_slots(input int slots [$]);
+      int id;
       reset_both();
-      expect_boundary(64, 64, 0, 0);
-      expect_boundary(65, 64, 0, 0);
-      expect_boundary(73, 64, 0, 0);
-      expect_boundary(74, 64, 1, 1);
-      expect_boundary(128, 128, 32, 15);
-      expect_boundary(128, 128, 0, 0, 64);
-      expect_boundary(64, 128, 23, 7);
+      foreach (slots[index])
+        play_frame(slots[index], 0, id);
+      wait_quiet();
+      expect_counters(slots.size());
+    endtask
+
+    // Frames far above the rated load, back to back with rising density. Any word may be cut
+    // short, but then it must be flagged before it is read, and every word without the flag
+    // holds the model's counts.
+    static task run_dense(input int first, input int frames);
+      int id;
+      logic [31:0] status;
+      logic [31:0] dropped;
+      logic [31:0] cuts;
+      logic [31:0] late;
+
+      reset_both();
+      dense_words_seen = 0;
+      for (int slot = first; slot < first + frames; slot++)
+        play_frame(slot, 0, id, 1);
+      wait_quiet();
+
+      expect_register(REG_FRAMES_DONE, frames);
+      expect_register(REG_DENSE_WORDS, dense_words_seen, 32'hFFFF, " (words flagged on the bus)");
+      expect_register(REG_FRAMING_ERRORS, 0);
+      csr_read(REG_DROPPED_RUNS, dropped);
+      csr_read(REG_DEADLINE_CUTS, cuts);
+      csr_read(REG_LATE_WRITES, late);
+      $display("dense frames: flagged words %0d, DROPPED_RUNS %0d, DEADLINE_CUTS %0d, LATE_WRITES %0d",
+               dense_words_seen, dropped, cuts, late);
+      csr_read(REG_STATUS, status);
+      if (status[STATUS_DENSE] != (dense_words_seen != 0) || status[STATUS_LATE_WRITE] != (late != 0)
+          || status[STATUS_FRAMING_ERROR])
+        error($sformatf("STATUS is %h after the dense frames", status));
+    endtask
+
+    // Labels held at the end of row 255 and runs started by row 0 of the next frame, in the
+    // pairs below. Each frame holds row 0 of one pair and row 255 of the next, and slots 2
+    // and 3 take turns, so a slot is rebuilt once its frame has left the east bus. Together
+    // the two rows never hold more than 128 live droplets, so no pair may drop a run, with or
+    // without idle cycles between the frames. With 128 and 128 every label is held when row 0
+    // starts. The last band then checks that the pass closes in column order.
+    static task run_frame_boundary();
+      int held [7] = '{64, 65, 73, 74, 128, 128, 64};
+      int started [7] = '{64, 64, 64, 64, 128, 128, 128};
+      int gap [7] = '{0, 0, 0, 0, 0, 64, 0};
+      int id;
+      int slot;
+      logic [31:0] dropped;
+
+      reset_both();
+      dense_words_seen = 0;
+      make_boundary_frame(2, MERGE_CONFIG, 0, held[0], $sformatf("row 255 of %0d singles", held[0]));
+      play_frame(2, 0, id);
+      for (int pair = 0; pair < 7; pair++) begin
+        slot = 2 + (pair + 1) % 2;
+        if (pair > 0)
+          wait_output_beat(id - 1, BEATS);
+        make_boundary_frame(slot, MERGE_CONFIG, started[pair], (pair < 6) ? held[pair + 1] : 0,
+                            $sformatf("row 0 of %0d singles after %0d, gap %0d", started[pair],
+                                      held[pair], gap[pair]));
+        play_frame(slot, gap[pair], id);
+      end
+      wait_quiet();
+
+      csr_read(REG_DROPPED_RUNS, dropped);
+      $display("frame boundary: DROPPED_RUNS %0d, %0d words flagged", dropped, dense_words_seen);
+      if (dropped != 0)
+        error($sformatf("frame boundary: DROPPED_RUNS is %0d, expected 0", dropped));
+      if (dense_words_seen != 0)
+        error($sformatf("frame boundary: %0d words flagged, expected none", dense_words_seen));
+      expect_register(REG_FRAMES_DONE, 8);
+      expect_register(REG_DENSE_WORDS, 0);
+      expect_register(REG_DEADLINE_CUTS, 0);
+      expect_register(REG_LATE_WRITES, 0);
       expect_last_band();
     endtask
 
@@ -1665,38 +1725,6 @@ module madtom_dpa_tb;
       expect_register(REG_LATE_WRITES, 0);
       if (dense_words_seen != 0)
         error($sformatf("last band: %0d words flagged", dense_words_seen));
-    endtask
-
-    // Only words of row 0 may be flagged. DROPPED_RUNS counts the beats that dropped a run.
-    static task expect_boundary(input int held, input int started, input int beats,
-                                input int words, input int gap = 0);
-      int id;
-      int flagged;
-      logic [31:0] dropped;
-
-      csr_write(REG_STATUS_CLEAR, 32'd1);
-      dense_words_seen = 0;
-      make_boundary_pair(2, MERGE_CONFIG, held, started);
-      play_frame(2, 0, id);
-      play_frame(3, gap, id, beats != 0);
-      wait_quiet();
-
-      flagged = 0;
-      for (int word = 0; word < 16; word++)
-        flagged += int'(frame_dense[word]);
-      if (dense_words_seen != words || flagged != words)
-        error($sformatf("%0d and %0d singles, gap %0d: %0d words flagged, %0d of them in row 0, expected %0d",
-                        held, started, gap, dense_words_seen, flagged, words));
-      csr_read(REG_DROPPED_RUNS, dropped);
-      if (dropped != beats)
-        error($sformatf("%0d and %0d singles, gap %0d: DROPPED_RUNS is %0d, expected %0d", held,
-                        started, gap, dropped, beats));
-      $display("frame boundary, %0d and %0d singles, gap %0d: DROPPED_RUNS %0d, %0d words flagged",
-               held, started, gap, dropped, dense_words_seen);
-      expect_register(REG_FRAMES_DONE, 2);
-      expect_register(REG_DENSE_WORDS, words);
-      expect_register(REG_DEADLINE_CUTS, 0);
-      expect_register(REG_LATE_WRITES, 0);
     endtask
 
     static task run_frame_edges();
@@ -2261,6 +2289,7 @@ module madtom_dpa_tb;
     string test;
     string dir;
     string names [$];
+    string added [$];
 
     if ($value$plusargs("cases=%s", dir))
       cases_dir = dir;
@@ -2277,7 +2306,6 @@ module madtom_dpa_tb;
       "exhaust":     names = '{"exhaust", "random_1"};
       "deadline":    names = '{"deadline", "random_2"};
       "config":      names = '{"config_a", "config_b"};
-      "merge_rate":  names = '{"merge_rate"};
       "reset_core":  names = '{"random_3"};
       "reset_reg":   names = '{"random_1"};
       "framing":     names = '{"random_0"};
@@ -2286,6 +2314,14 @@ module madtom_dpa_tb;
     endcase
     foreach (names[index])
       steps::load_case(names[index], index);
+    case (test)
+      "singles": added = '{"merge_rate", "fold"};
+      "exhaust": for (int k = 0; k < DENSE_FRAMES; k++)
+                   added.push_back($sformatf("dense_%0d", k));
+      default:   ;
+    endcase
+    foreach (added[index])
+      steps::load_case(added[index], ADDED_SLOT + index);
     steps::make_probe(4, PROBE_P, "probe under P");
     steps::make_probe(5, PROBE_Q, "probe under Q");
 
@@ -2324,17 +2360,17 @@ module madtom_dpa_tb;
     case (test)
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
-      "singles":     steps::run_frames(4);
+      "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1});
       "blocks":      steps::run_frames(3);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
         steps::run_pair(1);
         steps::run_frame_boundary();
         steps::run_labels_short();
+        steps::run_dense(ADDED_SLOT, DENSE_FRAMES);
       end
       "deadline":    steps::run_deadline();
       "config":      steps::run_config();
-      "merge_rate":  steps::run_frames(1);
       "reset_core":  steps::run_reset_core();
       "reset_reg":   steps::run_reset_reg();
       "framing":     steps::run_framing();
