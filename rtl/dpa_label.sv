@@ -281,6 +281,7 @@ module dpa_label
   // label graph
   logic [1:0]  close_allow;
   logic [1:0]  close_picks;
+  logic        close_urgent;
   logic        absorb_valid [2];
   logic [6:0]  absorb_root [2];
   logic [6:0]  absorb_target [2];
@@ -327,6 +328,7 @@ module dpa_label
     .absorb_root       (absorb_root),
     .absorb_target     (absorb_target),
     .close_picks       (close_picks),
+    .close_urgent      (close_urgent),
     .close_valid       (graph_close_valid),
     .close_label       (graph_close_label),
     .close_meta        (graph_close_meta)
@@ -342,6 +344,13 @@ module dpa_label
   logic        issue_close [2];
   logic [6:0]  issue_label [2];
   logic [63:0] issue_aux [2];
+  logic        previous_write [2];
+  logic [6:0]  previous_label [2];
+  logic        earlier_write [2];
+  logic [6:0]  earlier_label [2];
+  logic        side_valid [2];
+  logic [6:0]  side_label [2];
+  logic [19:0] side_meta [2];
 
   dpa_label_queue u_queue (
     .clk           (clk),
@@ -357,7 +366,7 @@ module dpa_label
     .close_label   (graph_close_label),
     .close_meta    (graph_close_meta),
     .close_picks   (close_picks),
-    .labels_short  (!free_second[0] || !free_second[1]),
+    .close_urgent  (close_urgent),
     .close_allow   (close_allow),
     .room          (room),
     .pops          (pops),
@@ -369,7 +378,14 @@ module dpa_label
     .issue_capture (issue_capture),
     .issue_close   (issue_close),
     .issue_label   (issue_label),
-    .issue_aux     (issue_aux)
+    .issue_aux     (issue_aux),
+    .previous_write (previous_write),
+    .previous_label (previous_label),
+    .earlier_write (earlier_write),
+    .earlier_label (earlier_label),
+    .side_valid    (side_valid),
+    .side_label    (side_label),
+    .side_meta     (side_meta)
   );
 
   logic        table_read_enable [2];
@@ -397,6 +413,13 @@ module dpa_label
     .write_enable  (table_write_enable),
     .write_address (table_write_label),
     .write_data    (table_write_data),
+    .side_valid    (side_valid),
+    .side_label    (side_label),
+    .side_meta     (side_meta),
+    .previous_write (previous_write),
+    .previous_label (previous_label),
+    .earlier_write (earlier_write),
+    .earlier_label (earlier_label),
     .close_valid   (close_valid),
     .close_record  (close_record)
   );

@@ -47,6 +47,7 @@ module dpa_label_graph
   output logic [6:0]  absorb_target [2],
 
   output logic [1:0]  close_picks,
+  output logic        close_urgent,
   output logic        close_valid [2],
   output logic [6:0]  close_label [2],
   output logic [19:0] close_meta [2]
@@ -254,14 +255,16 @@ module dpa_label_graph
   // labels are released three beats before the row ends, in time for the next row.
   assign release_before = decided_advance && decided_beat == 6'd60;
 
+  // nothing reads row 255 again, so its labels are never held by the label buffer
   always_comb begin
     if (decided_rst || row_end)
       referenced_next = '0;
+    else if (decided_row == 8'd255)
+      referenced_next = referenced;
     else
       referenced_next = referenced | written[0] | written[1];
   end
 
-  // nothing reads row 255 again, so both rows clear at the frame end
   always_comb begin
     if (decided_rst || frame_end || release_before)
       referenced_before_next = '0;
@@ -392,84 +395,116 @@ module dpa_label_graph
 
   // a droplet whose latest pixel lies 66 beats back can gain no more pixels and closes
   logic [13:0] coming;
-  logic        pass_active;
-  logic [6:0]  pass_position;
-  logic        pass_active_next;
-  logic [6:0]  pass_position_next;
   logic        check_valid_next;
   logic [6:0]  check_position_next;
 
   assign coming = {row, beat};
 
-  // Beats of row 255 that labeled a segment. The pass after that row checks only
-  // these, so that the labels of row 255 come back while row 0 of a following frame
-  // starts its own droplets, and in column order, which the count-map writes of the
-  // closes rely on. Each beat is cleared as the pass checks it.
-  logic [63:0] last_beats;
-  logic [63:0] last_beats_next;
-  logic [63:0] last_lowest;
+  // In row 255 a droplet can still be joined only through its own left pixel or its
+  // pixels in row 254, which lie at most 15 columns right of its latest pixel because it
+  // holds at most 16 pixels. It is therefore complete 5 beats after its latest pixel, and
+  // a second check closes it then, so that its label comes back before a following frame
+  // starts. Row 255 has no row below, so this check never waits for the next row.
+  logic       last_valid_next;
+  logic [5:0] last_position_next;
 
-  assign last_lowest = last_beats & ~below(last_beats);
+  // after the last row, beats 62 and 63 of row 254 and beats 59 to 63 of row 255
+  logic       pass_active;
+  logic [2:0] pass_step;
+  logic       pass_active_next;
+  logic [2:0] pass_step_next;
 
-  // after the last row the checker takes beats 62 and 63 of row 254, then the marked beats
   always_comb begin
     pass_active_next = pass_active;
-    pass_position_next = pass_position;
-    last_beats_next = last_beats;
-    if (decided_advance && decided_row == 8'd255 && (decided_port_valid[0] || decided_port_valid[1]))
-      last_beats_next[decided_beat] = 1'b1;
+    pass_step_next = pass_step;
     if (frame_end) begin
       pass_active_next = 1'b1;
-      pass_position_next = {1'b0, 6'd62};
+      pass_step_next = 3'd0;
     end else if (pass_active) begin
-      if (pass_position == {1'b0, 6'd62}) begin
-        pass_position_next = {1'b0, 6'd63};
-      end else begin
-        pass_active_next = last_beats != 64'd0;
-        pass_position_next = {1'b1, encode(last_lowest)};
-        last_beats_next = last_beats & ~last_lowest;
-      end
+      pass_active_next = pass_step != 3'd4;
+      pass_step_next = pass_step + 3'd1;
     end
-    if (decided_rst) begin
+    if (decided_rst)
       pass_active_next = 1'b0;
-      last_beats_next = 64'd0;
-    end
   end
 
   always_ff @(posedge clk) begin
     pass_active <= pass_active_next;
-    pass_position <= pass_position_next;
-    last_beats <= last_beats_next;
+    pass_step <= pass_step_next;
   end
 
-  // the check of the next cycle, from the beat being decided now
+  // the checks of the next cycle, from the beat being decided now
   always_comb begin
     if (pass_active_next) begin
-      check_valid_next = 1'b1;
-      check_position_next = pass_position_next;
+      check_valid_next = pass_step_next < 3'd2;
+      check_position_next = {1'b0, 5'b11111, pass_step_next[0]};
+      last_valid_next = 1'b1;
+      last_position_next = 6'd59 + {3'd0, pass_step_next};
     end else begin
       check_valid_next = advance && coming >= 14'd66;
       check_position_next = 7'(coming - 14'd66);
+      last_valid_next = advance && row == 8'd255 && beat >= 6'd5;
+      last_position_next = beat - 6'd5;
     end
   end
 
-  // Each group of 32 labels has its own copy of the check, which cuts the load on
+  // Each group of 32 labels has its own copy of the checks, which cuts the load on
   // every bit from 128 compares to 32. Keep stops synthesis from merging the copies.
   localparam int GROUPS = 4;
 
   logic       check_valid [GROUPS];
   logic [6:0] check_position [GROUPS];
+  logic       last_valid [GROUPS];
+  logic [5:0] last_position [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_check
     (* keep *)
     always_ff @(posedge clk) begin
       check_valid[g] <= check_valid_next;
       check_position[g] <= check_position_next;
+      last_valid[g] <= last_valid_next;
+      last_position[g] <= last_position_next;
+    end
+  end
+
+  // A sweep every 32 cycles marks the closes that wait, once every close it marked before
+  // has been picked. Marked closes are picked first, and when a sweep finds one of them
+  // still waiting, closes take any free place in the queue until all of them are picked.
+  // This bounds how long a close waits under steady beats.
+  localparam int SWEEP = 32;
+
+  logic [LABELS-1:0] pending_next;
+  logic [LABELS-1:0] marked;
+  logic [LABELS-1:0] marked_next;
+  logic              marked_left;
+  logic [4:0]        sweep_count;
+  logic              sweep;
+
+  assign sweep = sweep_count == 5'(SWEEP - 1);
+
+  always_comb begin
+    marked_left = 1'b0;
+    for (int i = 0; i < LABELS; i++)
+      marked_left = marked_left | (marked[i] && pending[i]);
+    marked_next = (sweep && !marked_left) ? pending_next : marked & pending_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || decided_rst) begin
+      sweep_count <= 5'd0;
+      marked <= '0;
+      close_urgent <= 1'b0;
+    end else begin
+      sweep_count <= sweep_count + 5'd1;
+      marked <= marked_next;
+      close_urgent <= (close_urgent || sweep) && marked_left;
     end
   end
 
   // close scanner, one close per bank a cycle within the room that the queue allows
   logic [63:0] pending_set [2];
+  logic [63:0] marked_set [2];
+  logic [63:0] chosen_set [2];
   logic [63:0] pending_one [2];
   logic        pending_any [2];
   logic        pick [2];
@@ -478,9 +513,12 @@ module dpa_label_graph
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int j = 0; j < 64; j++)
+      for (int j = 0; j < 64; j++) begin
         pending_set[p][j] = pending[2*j + p];
-      pending_one[p] = pending_set[p] & ~below(pending_set[p]);
+        marked_set[p][j] = pending[2*j + p] && marked[2*j + p];
+      end
+      chosen_set[p] = marked_set[p] != 64'd0 ? marked_set[p] : pending_set[p];
+      pending_one[p] = chosen_set[p] & ~below(chosen_set[p]);
       picked[p] = encode(pending_one[p]);
     end
     pick[0] = pending_any[0] && close_allow != 2'd0;
@@ -519,8 +557,6 @@ module dpa_label_graph
   end
 
   // pending closes of the next cycle, so that the scanner's picks come from registers
-  logic [LABELS-1:0] pending_next;
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       pending_any[p] <= 1'b0;
@@ -565,6 +601,8 @@ module dpa_label_graph
       .absorb_target  (absorb_target),
       .check_valid    (check_valid[i / 32]),
       .check_position (check_position[i / 32]),
+      .last_valid     (last_valid[i / 32]),
+      .last_position  (last_position[i / 32]),
       .closed         (closed[i]),
       .pending        (pending[i]),
       .pending_next   (node_pending_next),

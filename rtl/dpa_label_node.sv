@@ -28,6 +28,8 @@ module dpa_label_node
 
   input  logic       check_valid,
   input  logic [6:0] check_position,
+  input  logic       last_valid,
+  input  logic [5:0] last_position,
 
   output logic       closed,
   output logic       pending,
@@ -63,12 +65,13 @@ module dpa_label_node
   end
 
   // A root closes when the checker passes its latest pixel. The row parity keeps the
-  // checker's pass after row 255 apart from the labels of a following frame's rows 0
-  // and 1, since it reaches beats 62 and 63 before that frame's row 1 passes beat 1.
+  // checker's beats 62 and 63 of row 254, checked after the last row, apart from the
+  // labels of a following frame's row 0. The second check matches row 255 only.
   logic due;
 
-  assign due = check_valid && allocated && !member && !closed
-               && {latest_row[0], latest_beat} == check_position;
+  assign due = allocated && !member && !closed
+               && ((check_valid && {latest_row[0], latest_beat} == check_position)
+                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
 
   // retired once no label buffer word still to be read holds it, and a root also
   // waits until its close is queued

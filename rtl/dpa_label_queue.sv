@@ -16,7 +16,7 @@ module dpa_label_queue
   input  logic [6:0]  close_label [2],
   input  logic [19:0] close_meta [2],
   input  logic [1:0]  close_picks,
-  input  logic        labels_short,
+  input  logic        close_urgent,
 
   output logic [1:0]  close_allow,
   output logic [4:0]  room,
@@ -30,7 +30,15 @@ module dpa_label_queue
   output logic        issue_capture [2],
   output logic        issue_close [2],
   output logic [6:0]  issue_label [2],
-  output logic [63:0] issue_aux [2]
+  output logic [63:0] issue_aux [2],
+
+  input  logic        previous_write [2],
+  input  logic [6:0]  previous_label [2],
+  input  logic        earlier_write [2],
+  input  logic [6:0]  earlier_label [2],
+  output logic        side_valid [2],
+  output logic [6:0]  side_label [2],
+  output logic [19:0] side_meta [2]
 );
 
   localparam int DEPTH = 16;
@@ -85,7 +93,10 @@ module dpa_label_queue
   logic [DEPTH-1:0] tail;
   logic [4:0]       used;
   logic [DEPTH-1:0] second_head;
+  logic [DEPTH-1:0] third_head;
+  logic [DEPTH-1:0] fourth_head;
   logic [DEPTH-1:0] last_tail;
+  logic [2:0]       issued;
   logic [DEPTH-1:0] slot_at [SLOTS];
 
   // An addition is folded into the operation pushed last when that one adds to the same
@@ -125,6 +136,8 @@ module dpa_label_queue
 
   always_comb begin
     second_head = rotate(head, 4'd1);
+    third_head = rotate(head, 4'd2);
+    fourth_head = rotate(head, 4'd3);
     last_tail = rotate(tail, 4'd15);
     for (int j = 0; j < SLOTS; j++)
       slot_at[j] = kept[j] ? rotate(tail, place[j]) : '0;
@@ -174,23 +187,22 @@ module dpa_label_queue
       tail <= 16'd1;
       used <= 5'd0;
     end else begin
-      head <= rotate(head, {2'b00, pops});
+      head <= rotate(head, {1'b0, issued});
       tail <= rotate(tail, pushes);
-      used <= used + {1'b0, pushes} - {3'b000, pops};
+      used <= used + {1'b0, pushes} - {2'b00, issued};
     end
   end
 
-  // Room is counted from registers, and the operations that issue this cycle are added
-  // at the end of the admission test. Operations of the beat decided now and closes
-  // picked now are pushed next cycle. Closes are picked first while three places stay
-  // free for the beat, and while labels run short they take any free place, because
-  // only closes return labels.
+  // Room is counted from registers, and the operations that issue this cycle from the head
+  // and the second entry are added at the end of the admission test. Operations of the
+  // beat decided now and closes picked now are pushed next cycle. Closes take the places
+  // that leave three for the beat, and any free place once a close is overdue.
   logic [4:0] space;
   logic [4:0] reserve;
 
   always_comb begin
     space = 5'd16 - used - {1'b0, pushes};
-    reserve = labels_short ? 5'd0 : 5'd3;
+    reserve = close_urgent ? 5'd0 : 5'd3;
     if (space >= reserve + 5'd2)
       close_allow = 2'd2;
     else if (space == reserve + 5'd1)
@@ -299,6 +311,57 @@ module dpa_label_queue
         issue_label[second[64]] = second[70:64];
         issue_aux[second[64]] = second[63:0];
         pops = 2'd2;
+      end
+    end
+  end
+
+  // A close only reads and a fresh addition only writes, so while the head and the second
+  // entry are fresh additions in the two banks, the third and fourth entries may issue as
+  // side reads when they are closes. The test uses the entries alone and not the main issue
+  // decision. Only the main lane forwards the combine's result, so a side read waits while
+  // its label has a write issued in this cycle or the two before.
+  logic [29:0] candidate [2];
+  logic        fresh_pair;
+  logic        side_ready [2];
+
+  always_comb begin
+    candidate[0] = '0;
+    candidate[1] = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      candidate[0] = candidate[0] | ({30{third_head[i]}} & {entry[i][73:64], entry[i][19:0]});
+      candidate[1] = candidate[1] | ({30{fourth_head[i]}} & {entry[i][73:64], entry[i][19:0]});
+    end
+    fresh_pair = used >= 5'd3 && first_kind == KIND_ADD && first_fresh
+                 && second_kind == KIND_ADD && second[71] && first_label[0] != second[64];
+    for (int k = 0; k < 2; k++) begin
+      logic [6:0] label;
+      logic       bank;
+      label = candidate[k][26:20];
+      bank = label[0];
+      side_ready[k] = candidate[k][29:28] == KIND_CLOSE
+                      && label != first_label && label != second[70:64]
+                      && !(previous_write[bank] && previous_label[bank] == label)
+                      && !(earlier_write[bank] && earlier_label[bank] == label);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      side_valid[b] = 1'b0;
+      side_label[b] = candidate[0][26:20];
+      side_meta[b] = candidate[0][19:0];
+    end
+    issued = {1'b0, pops};
+    if (fresh_pair && side_ready[0]) begin
+      side_valid[candidate[0][20]] = 1'b1;
+      side_label[candidate[0][20]] = candidate[0][26:20];
+      side_meta[candidate[0][20]] = candidate[0][19:0];
+      issued = 3'd3;
+      if (used >= 5'd4 && side_ready[1] && candidate[1][20] != candidate[0][20]) begin
+        side_valid[candidate[1][20]] = 1'b1;
+        side_label[candidate[1][20]] = candidate[1][26:20];
+        side_meta[candidate[1][20]] = candidate[1][19:0];
+        issued = 3'd4;
       end
     end
   end

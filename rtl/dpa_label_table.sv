@@ -21,6 +21,14 @@ module dpa_label_table
   output logic [6:0]    write_address [2],
   output logic [63:0]   write_data [2],
 
+  input  logic          side_valid [2],
+  input  logic [6:0]    side_label [2],
+  input  logic [19:0]   side_meta [2],
+  output logic          previous_write [2],
+  output logic [6:0]    previous_label [2],
+  output logic          earlier_write [2],
+  output logic [6:0]    earlier_label [2],
+
   output logic          close_valid [2],
   output close_record_t close_record [2]
 );
@@ -58,8 +66,18 @@ module dpa_label_table
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      read_enable[b] = issue_valid[b] && issue_read[b];
-      read_address[b] = issue_label[b];
+      read_enable[b] = (issue_valid[b] && issue_read[b]) || side_valid[b];
+      read_address[b] = side_valid[b] ? side_label[b] : issue_label[b];
+    end
+  end
+
+  // writes issued one and two cycles ago, which a side read cannot forward
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      previous_write[b] = read_write[b];
+      previous_label[b] = read_label[b];
+      earlier_write[b] = stage_write[b];
+      earlier_label[b] = stage_label[b];
     end
   end
 
@@ -140,6 +158,30 @@ module dpa_label_table
     end
   end
 
+  // side reads of closes, forwarded only from the write of three cycles before
+  logic        side_read_valid [2];
+  logic [19:0] side_read_meta [2];
+  logic        side_from_written [2];
+  logic        side_stage_valid [2];
+  logic [19:0] side_stage_meta [2];
+  logic [63:0] side_stage_data [2];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        side_read_valid[b] <= 1'b0;
+        side_stage_valid[b] <= 1'b0;
+      end else begin
+        side_read_valid[b] <= side_valid[b];
+        side_stage_valid[b] <= side_read_valid[b];
+      end
+      side_read_meta[b] <= side_meta[b];
+      side_from_written[b] <= result_valid[b] && result_label[b] == side_label[b];
+      side_stage_meta[b] <= side_read_meta[b];
+      side_stage_data[b] <= side_from_written[b] ? written_data[b] : read_data[b];
+    end
+  end
+
   // close records from the table data and the graph fields
   function automatic close_record_t record(input logic [63:0] data, input logic [19:0] meta);
     close_record_t result;
@@ -167,8 +209,11 @@ module dpa_label_table
       if (rst)
         close_valid[b] <= 1'b0;
       else
-        close_valid[b] <= stage_close[b];
-      close_record[b] <= record(current[b], stage_aux[b][19:0]);
+        close_valid[b] <= stage_close[b] || side_stage_valid[b];
+      if (stage_close[b])
+        close_record[b] <= record(current[b], stage_aux[b][19:0]);
+      else
+        close_record[b] <= record(side_stage_data[b], side_stage_meta[b]);
     end
   end
 
