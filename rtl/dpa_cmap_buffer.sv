@@ -52,9 +52,11 @@ module dpa_cmap_buffer
       occupancy = occupancy + 4'(entry_valid[e]);
   end
 
-  // late writes, at or before the last word read
+  // Late writes, at or before the last word read. A write is ahead only within one frame
+  // after the last word read, so that one up to three frames late is never taken for a
+  // word still to be read, although the frame tag wraps after four.
   logic [13:0] position [3];
-  logic [13:0] behind [3];
+  logic [13:0] ahead [3];
   logic        late_write [3];
   logic        live [3];
 
@@ -63,8 +65,8 @@ module dpa_cmap_buffer
       cmap_write_t slot;
       slot = slot_write[k];
       position[k] = {slot.row, slot.word};
-      behind[k] = last_read - position[k];
-      late_write[k] = slot_valid[k] && read_seen && !behind[k][13];
+      ahead[k] = position[k] - last_read;
+      late_write[k] = slot_valid[k] && read_seen && (ahead[k] == '0 || ahead[k][13:12] != 2'b00);
       live[k] = slot_valid[k] && !late_write[k];
     end
     late = late_write[0] || late_write[1] || late_write[2];

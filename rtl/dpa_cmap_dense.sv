@@ -34,8 +34,9 @@ module dpa_cmap_dense
     end
   end
 
-  // rows of a box that were read already are skipped, and in the row being read
-  // only the words after the last one read are marked
+  // Rows of a box that were read already are skipped, and in the row being read only the
+  // words after the last one read are marked. A box is ahead only within one frame after
+  // the last row read, so that a mark up to three frames late is never laid on later rows.
   logic [15:0]  after_last;
   logic [127:0] mark_bits;
 
@@ -53,7 +54,7 @@ module dpa_cmap_dense
       dense_box_t  box;
       box = mark_box[p];
       distance = last_row - box.first_row;
-      ahead = !read_seen || distance[9];
+      ahead = !read_seen || distance[9:8] == 2'b11;
       full_rows = '0;
       partial_row = 1'b0;
       for (int k = 0; k < 4; k++) begin
