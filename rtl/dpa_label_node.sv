@@ -65,8 +65,8 @@ module dpa_label_node
   end
 
   // A root closes when the checker passes its latest pixel. The row parity keeps the
-  // checker's beats 62 and 63 of row 254, checked after the last row, apart from the
-  // labels of a following frame's row 0. The second check matches row 255 only.
+  // check of beats 62 and 63 of row 254, made after the last row, off the roots of row 255,
+  // and the second check matches row 255 only.
   logic due;
 
   assign due = allocated && !member && !closed
