@@ -482,10 +482,13 @@ module dpa_label_graph
 
   assign sweep = sweep_count == 5'(SWEEP - 1);
 
+  // marked closes are always pending, since a pick clears both
+  logic marked_any [2];
+  logic marked_any_next [2];
+  logic pending_any_next [2];
+
   always_comb begin
-    marked_left = 1'b0;
-    for (int i = 0; i < LABELS; i++)
-      marked_left = marked_left | (marked[i] && pending[i]);
+    marked_left = marked_any[0] || marked_any[1];
     marked_next = (sweep && !marked_left) ? pending_next : marked & pending_next;
   end
 
@@ -494,10 +497,14 @@ module dpa_label_graph
       sweep_count <= 5'd0;
       marked <= '0;
       close_urgent <= 1'b0;
+      marked_any[0] <= 1'b0;
+      marked_any[1] <= 1'b0;
     end else begin
       sweep_count <= sweep_count + 5'd1;
       marked <= marked_next;
       close_urgent <= (close_urgent || sweep) && marked_left;
+      for (int p = 0; p < 2; p++)
+        marked_any[p] <= (sweep && !marked_left) ? pending_any_next[p] : marked_any_next[p];
     end
   end
 
@@ -510,14 +517,15 @@ module dpa_label_graph
   logic        pick [2];
   logic [5:0]  picked [2];
   logic [LABELS-1:0] dispatched;
+  logic [LABELS-1:0] node_due;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 64; j++) begin
         pending_set[p][j] = pending[2*j + p];
-        marked_set[p][j] = pending[2*j + p] && marked[2*j + p];
+        marked_set[p][j] = marked[2*j + p];
       end
-      chosen_set[p] = marked_set[p] != 64'd0 ? marked_set[p] : pending_set[p];
+      chosen_set[p] = marked_any[p] ? marked_set[p] : pending_set[p];
       pending_one[p] = chosen_set[p] & ~below(chosen_set[p]);
       picked[p] = encode(pending_one[p]);
     end
@@ -526,6 +534,31 @@ module dpa_label_graph
     close_picks = {1'b0, pick[0]} + {1'b0, pick[1]};
     for (int i = 0; i < LABELS; i++)
       dispatched[i] = pick[i % 2] && pending_one[i % 2][i / 2];
+  end
+
+  // Whether closes wait in the next cycle. The sets without the pick are formed from
+  // registers, so that the pick selects between them in the last gate.
+  logic [LABELS-1:0] arriving;
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++)
+      arriving[i] = (shut[i] || node_due[i]) && !fresh[i];
+    for (int p = 0; p < 2; p++) begin
+      logic waiting_after;
+      logic waiting_now;
+      logic marked_after;
+      logic marked_now;
+      logic coming_now;
+      waiting_after = (pending_set[p] & ~pending_one[p]) != 64'd0;
+      waiting_now = pending_any[p];
+      marked_after = (marked_set[p] & ~pending_one[p]) != 64'd0;
+      marked_now = marked_any[p];
+      coming_now = 1'b0;
+      for (int j = 0; j < 64; j++)
+        coming_now = coming_now | arriving[2*j + p];
+      pending_any_next[p] = !decided_rst && ((pick[p] ? waiting_after : waiting_now) || coming_now);
+      marked_any_next[p] = pick[p] ? marked_after : marked_now;
+    end
   end
 
   // the span of rows is recovered from the first and latest rows, modulo 8
@@ -558,12 +591,8 @@ module dpa_label_graph
 
   // pending closes of the next cycle, so that the scanner's picks come from registers
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      pending_any[p] <= 1'b0;
-      for (int j = 0; j < 64; j++)
-        if (pending_next[2*j + p])
-          pending_any[p] <= 1'b1;
-    end
+    for (int p = 0; p < 2; p++)
+      pending_any[p] <= pending_any_next[p];
   end
 
   // per-label state
@@ -606,6 +635,7 @@ module dpa_label_graph
       .closed         (closed[i]),
       .pending        (pending[i]),
       .pending_next   (node_pending_next),
+      .due            (node_due[i]),
       .overflow       (overflow[i]),
       .free           (node_free),
       .parent         (parent[i]),

@@ -34,6 +34,7 @@ module dpa_label_node
   output logic       closed,
   output logic       pending,
   output logic       pending_next,
+  output logic       due,
   output logic       overflow,
   output logic       free,
   output logic [6:0] parent,
@@ -67,8 +68,6 @@ module dpa_label_node
   // A root closes when the checker passes its latest pixel. The row parity keeps the
   // check of beats 62 and 63 of row 254, made after the last row, off the roots of row 255,
   // and the second check matches row 255 only.
-  logic due;
-
   assign due = allocated && !member && !closed
                && ((check_valid && {latest_row[0], latest_beat} == check_position)
                    || (last_valid && latest_row == 8'd255 && latest_beat == last_position));

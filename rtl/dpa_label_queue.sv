@@ -197,15 +197,25 @@ module dpa_label_queue
   // and the second entry are added at the end of the admission test. Operations of the
   // beat decided now and closes picked now are pushed next cycle. Closes take the places
   // that leave three for the beat, and any free place once a close is overdue.
+  // The closes are allowed from the pushes before the fold, which keeps the fold's label
+  // compare off the scanner's pick, at the cost of one place in the cycle of a fold.
   logic [4:0] space;
+  logic [4:0] offered;
+  logic [5:0] unfolded;
+  logic [4:0] space_unfolded;
   logic [4:0] reserve;
 
   always_comb begin
+    offered = 5'd0;
+    for (int j = 0; j < SLOTS; j++)
+      offered = offered + {4'd0, push_valid[j]};
     space = 5'd16 - used - {1'b0, pushes};
+    unfolded = 6'd16 - {1'b0, used} - {1'b0, offered};
+    space_unfolded = unfolded[5] ? 5'd0 : unfolded[4:0];
     reserve = close_urgent ? 5'd0 : 5'd3;
-    if (space >= reserve + 5'd2)
+    if (space_unfolded >= reserve + 5'd2)
       close_allow = 2'd2;
-    else if (space == reserve + 5'd1)
+    else if (space_unfolded == reserve + 5'd1)
       close_allow = 2'd1;
     else
       close_allow = 2'd0;
