@@ -28,10 +28,13 @@ module dpa_label_node
 
   input  logic       check_valid,
   input  logic [6:0] check_position,
+  input  logic       last_valid,
+  input  logic [5:0] last_position,
 
   output logic       closed,
   output logic       pending,
   output logic       pending_next,
+  output logic       due,
   output logic       overflow,
   output logic       free,
   output logic [6:0] parent,
@@ -63,12 +66,11 @@ module dpa_label_node
   end
 
   // A root closes when the checker passes its latest pixel. The row parity keeps the
-  // checker's pass after row 255 apart from the labels of a following frame's rows 0
-  // and 1, since it reaches beats 62 and 63 before that frame's row 1 passes beat 1.
-  logic due;
-
-  assign due = check_valid && allocated && !member && !closed
-               && {latest_row[0], latest_beat} == check_position;
+  // check of beats 62 and 63 of row 254, made after the last row, off the roots of row 255,
+  // and the second check matches row 255 only.
+  assign due = allocated && !member && !closed
+               && ((check_valid && {latest_row[0], latest_beat} == check_position)
+                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
 
   // retired once no label buffer word still to be read holds it, and a root also
   // waits until its close is queued
