@@ -105,6 +105,8 @@ module dpa_label_queue
   logic        last_add;
   logic [6:0]  last_label;
   logic [63:0] last_data;
+  logic [DEPTH-1:0] last_place;
+  logic [1:0]  last_behind;
   logic        fold_slot;
   logic        fold;
   logic [63:0] folded;
@@ -113,7 +115,7 @@ module dpa_label_queue
   always_comb begin
     fold_slot = !push_valid[0];
     fold = push_valid[fold_slot] && !push_entry[fold_slot][71] && last_add
-           && push_entry[fold_slot][70:64] == last_label && used >= 5'd3;
+           && push_entry[fold_slot][70:64] == last_label && used >= 5'd3 + {3'd0, last_behind};
     folded = entry_combine(last_data, push_entry[fold_slot][63:0]);
     for (int j = 0; j < SLOTS; j++)
       kept[j] = push_valid[j] && !(fold && j == int'(fold_slot));
@@ -155,30 +157,47 @@ module dpa_label_queue
       end
       if (load)
         entry[i] <= value;
-      else if (fold && last_tail[i])
+      else if (fold && last_place[i])
         entry[i][63:0] <= folded;
     end
   end
 
-  // copy of the entry pushed last
   always_ff @(posedge clk) begin
     if (fold)
       last_data <= folded;
     for (int j = 0; j < SLOTS; j++) begin
-      if (kept[j]) begin
+      if (kept[j] && push_entry[j][73:72] == KIND_ADD) begin
         last_label <= push_entry[j][70:64];
         last_data <= push_entry[j][63:0];
+        last_place <= slot_at[j];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       last_add <= 1'b0;
-    else
-      for (int j = 0; j < SLOTS; j++)
-        if (kept[j])
-          last_add <= push_entry[j][73:72] == KIND_ADD;
+      last_behind <= 2'd0;
+    end else begin
+      logic       valid;
+      logic [2:0] behind;
+      valid = last_add;
+      behind = {1'b0, last_behind};
+      for (int j = 0; j < SLOTS; j++) begin
+        if (kept[j]) begin
+          if (push_entry[j][73:72] == KIND_ADD) begin
+            valid = 1'b1;
+            behind = 3'd0;
+          end else if (push_entry[j][73:72] == KIND_MOVE) begin
+            behind = behind + 3'd1;
+          end else begin
+            valid = 1'b0;
+          end
+        end
+      end
+      last_add <= valid && behind <= 3'd2;
+      last_behind <= behind[1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
