@@ -23,7 +23,7 @@ A droplet is tainted when it was started by a segment that had a neighbour in a 
 
 A droplet that is still live closes at the end of the first row in which it gained no pixel. A droplet with pixels in row 255 closes after row 255.
 
-A segment is dropped when the implementation runs out of labels or table slots (see Labeling). A dropped segment belongs to no droplet, and the words that hold its pixels are flagged dense. The function above has no resource limit, so it never drops a segment, and the reference model never flags a word.
+A segment is dropped when the implementation runs out of labels or table slots (see Labeling), which can happen in frames denser than the rated load. A dropped segment belongs to no droplet, and the words that hold its pixels are flagged dense. The function above has no resource limit, so it never drops a segment, and the reference model never flags a word.
 
 Droplet data
 ~~~~~~~~~~~~
@@ -143,9 +143,9 @@ A merge rewrites every parent that points to an absorbed root, and the pixel cou
 
 A new label takes the parity other than that of the root that the row used last, whether that root was new or was joined, and the other parity when none of that one is free. Neighbouring droplets along a row then lie in different table banks, so that a later merge of two of them reads both banks in one cycle, and a droplet that starts beside a run that has just joined another droplet does not share that droplet's bank. Each parity keeps four free labels in registers: the decision takes up to two from the front, and the pool drops them and refills from the lowest free labels one cycle later. A label held by the row above is released when the last word of that row has been looked up, three beats before the row ends, so that the labels of a row of single pixels are free for the row after next.
 
-When no label is free, or the table queue has no room for all of a beat's operations, the beat's segments are dropped: their pixels are stored as dropped in the label buffer, their word is flagged dense, and each droplet that they touch, or that later touches them, becomes dense.
+When no label is free, or the table queue has no room for all of a beat's operations, the beat's segments are dropped: their pixels are stored as dropped in the label buffer, their word is flagged dense, and each droplet that they touch, or that later touches them, becomes dense. This can happen in frames denser than the rated load.
 
-The labels of row 255 come back through the pass that follows that row (see Closing), beside row 0 of a frame that follows back to back. The label buffer releases them at the end of row 255, so each is free once its close has been pushed into the table queue, and the pass makes these closes due from the third cycle after the last beat, at most two a cycle. While both parities have two or more free labels, closes take only the places that the beat leaves free (see below). A row 0 that labels two runs in every beat keeps the queue full after the first 9 closes, so it can start 9 droplets more than row 255 left labels free, and later closes take their places from its runs once labels run short. A run that finds no label or no room is dropped as above, so its word is flagged dense and counted in DROPPED_RUNS. With singles on the even columns at the right end of row 255 and at the left end of row 0, 73 and 64 lose nothing and 74 and 64 drop exactly one single of row 0. With 128 and 128, row 0 drops runs in 32 beats, over 15 words, and DROPPED_RUNS reads 32. The same rows with 64 idle cycles between the frames lose nothing, because the queue then serves the 128 closes before row 0 needs their labels (``+test=exhaust``).
+No row reads row 255 as the row above, so the label buffer never holds its labels, and each of them is free once its close has been pushed into the table queue. These closes fall due during row 255 and the 5 cycles after it (see Closing), and side reads issue them beside the first operations of row 0 of a frame that follows back to back.
 
 Droplet data live in u_ltab_mem0 (even labels) and u_ltab_mem1 (odd labels), one 64-bit entry per label:
 
@@ -162,25 +162,29 @@ max column  8     Rightmost column
 
 A droplet holds at most 16 pixels of 16 bits, so the charge never passes 20 bits and needs no saturation. Every update is commutative, so entries are changed by read-modify-write operations that may run in any order: adding a segment to its root, adding an absorbed root's entry into the survivor's, and reading a closing root's entry out. One in-order queue of 16 operations issues up to two a cycle when they use different banks. A move across banks takes both banks for one cycle. A move within one bank reads its source in a first cycle, in which nothing else issues, and updates the target in a second. A label's first operation after it is allocated ignores the old entry, so no clearing write is needed.
 
-One bank updates a root at most once a cycle, but a root can gain three operations in two beats: a segment in one beat, then a segment that joins it to a neighbour and the move of that neighbour in the next. Droplets that do this every 8 columns along a row would need three cycles of one bank for every two beats. An addition is therefore folded into the operation pushed last when that one is an addition to the same label and at least three operations are queued, so that it cannot issue in the same cycle. The fold combines the two entries as the table would and keeps the older operation's place and its first-operation mark, which gives the same entry because the combine is commutative and associative. Each such droplet then needs one cycle for its folded additions and one for the move, which crosses banks because of the parity rule above. The fold works on a copy of the last pushed entry with a combine of its own, so the table loop is unchanged, and each queue entry holds an addition as a full 64-bit entry rather than as the segment's record.
+One bank updates a root at most once a cycle, but a root can gain three operations in two beats: a segment in one beat, then a segment that joins it to a neighbour and the move of that neighbour in the next. Droplets that do this every 8 columns along a row would need three cycles of one bank for every two beats. The first addition that a beat pushes is therefore folded into the last addition pushed before it when both go to the same label and at least two entries stand ahead of the earlier one, so that the earlier one cannot issue in that cycle. The fold reaches past up to two moves pushed after the earlier addition, because a joining beat pushes its move between the additions, and never past a close. The fold combines the two entries as the table would and keeps the older operation's place and its first-operation mark, which gives the same entry because the combine is commutative and associative. Each such droplet then needs one cycle for its folded additions and one for the move, which crosses banks because of the parity rule above. The fold works on a copy of the last pushed entry with a combine of its own, so the table loop is unchanged, and each queue entry holds an addition as a full 64-bit entry rather than as the segment's record.
 
-The queue's room is counted from registers, and the operations that issue in the same cycle are added only at the end of the admission test. A beat is admitted when its operations (one per segment and one per absorbed root) fit. Closes are pushed first while three places stay free for the beat, and take any free place while a parity has fewer than two free labels, because only closes return labels. This keeps labels coming back while merges hold the queue full, and it costs the beats of that time their room, so joining runs can be dropped (see the interface document, section Counts).
+The queue's room is counted from registers, and the operations that issue in the same cycle are added only at the end of the admission test. A beat is admitted when its operations (one per segment and one per absorbed root) fit. The scanner's closes are pushed only while three places stay free for the beat, whatever the number of free labels. This reserve is counted from the pushes before the fold, so a fold costs a close one place in its cycle. While a close that one sweep marked is still waiting at the next sweep (see Closing), the reserve is 0 and closes take any free place, because steady beats could otherwise hold them back without bound. A beat that then finds no room is dropped.
 
 Each bank runs a pipeline of four stages: issue, read, combine and write. The read data is registered before the combine, so the only loop is the combine's result forwarded to the next operation on the same label. An operation issued one cycle after a write to its label takes that write's result at the combine, and one issued two or three cycles after takes it at the read stage from the result register or from its copy of the cycle before, with the selects computed at issue. The combine is a 20-bit prefix adder, the peak comparison with its tie break by raster order, and the column minimum and maximum.
+
+A close only reads its entry, and the first operation of a label only writes one. While the head and the second entry are first operations of labels in the two banks, the third entry therefore issues as a side read on the idle read port of its bank when it is a close, and the fourth entry with it when that is a close in the other bank. Side reads are not forwarded from the combine, so a side read waits while its label has a write issued in the same cycle or in the two cycles before, and takes a write of three cycles before from the register of the last write. The close record of a side read leaves the bank in the cycle in which a close issued at the head would.
 
 The loop of each bank must close within 1,000 ps at SS, the budget of the hand-off sheet, which leaves the rest of the 1,250 ps cycle to setup, uncertainty and skew. The loop delay of a bank is the latest arrival at the data pin of any of its result_data registers less the arrival of the launching clock edge at the clock pin of the register that starts the path. It includes that register's clock-to-output delay and the 5% late derate, and no clock latency or setup time. Placement, the setup repair after the clock tree and the repair on global-route parasitics hold every path into result_data to a 1,000 ps max delay that counts the clock latency of both ends, which is the cycle's own setup check with 250 ps less. The sign-off constraints do not carry it. ``make check_loop`` measures both banks on a database.
 
 Closing
 ~~~~~~~
 
-A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. After row 255 the checker makes one more pass on its own counter, which overlaps row 0 of a following frame. It checks beats 62 and 63 of row 254 in the first two cycles after the last beat, and then, one a cycle and lowest first, only those beats of row 255 that labeled a segment, which a register of 64 bits marks during that row. A beat holds the latest pixel of at most two roots, so the pass makes closes due at the rate that the scanner takes them and in column order, as inside a frame, which the direct count-map writes of the close lanes rely on. It ends no later than a pass over every beat would, at most 67 cycles after the last beat, before the next frame's first possible close at 68 cycles. The checker compares the row parity and the beat of each root's latest pixel, so the pass, which reaches every beat of row 255 before the next frame's row 1 does, never matches a label of the next frame. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
+A close checker trails the labeling position by two beats. A root whose latest pixel is in row q - 1 at beat p closes when the checker reaches beat p + 2 of row q, since no pixel of row q beyond that beat can touch it. The check is registered in four copies, one for each group of 32 labels. A segment whose merge would break the 16-pixel or 4-row limit closes each droplet that it touches at once.
 
-A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows. A CLOSE is therefore issued after every earlier operation on its root. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
+Row 255 has no row below, so a second check closes a root whose latest pixel is at beat p of row 255 when the labeling position reaches beat p + 5 of that row. The droplet holds at most 16 pixels, so its pixels in row 254 lie at most 15 columns right of its latest pixel, and a later segment of row 255 can join it only through those pixels or through its own left pixel, which it does within 4 beats. After the last beat the checker makes a pass of 5 cycles on its own counter, which overlaps row 0 of a following frame. The first check takes beats 62 and 63 of row 254 in its first two cycles, and the second check takes beats 59 to 63 of row 255. The closes of row 255 thus fall due in column order, as inside a frame, which the direct count-map writes of the close lanes rely on. The first check compares the row parity and the beat of each root's latest pixel, and the pass ends while row 0 of a following frame is at its fifth beat. The second check matches row 255 only, so the pass never matches a label of the next frame.
+
+A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, once every close that the previous sweep marked has been picked. Marked closes are picked ahead of the others. When a sweep finds a marked close still waiting, the queue keeps no reserve for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats, and in the testbench's dense frames no close waits more than 190 cycles. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
 
 Photon count and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-u_close takes two close records a cycle, one from each table bank, and computes N in two multiplier lanes. Each lane is a pipelined 20 by 24 multiplier, with the partial products reduced by a Dadda tree and summed by a prefix adder, then rounded to nearest with ties up and saturated. Single-pixel, overflow and tainted droplets write their count directly, and so does every other droplet with N = 1. Placement would put its one photon on the pixel with the largest charge, the lowest raster index winning a tie, which is the peak, so the direct write gives exactly the placed count and the droplet never occupies an engine. Every other droplet becomes an engine job and waits in a 32-entry queue for the lowest-numbered free engine. A job that finds the queue full, and a queued job 16 cycles before its deadline, get min(N, 15) on the peak with the box flagged dense, and each counts as a deadline cut. Expired jobs leave the queue through a register that holds one of them, so their peak writes follow one or two cycles later.
+u_close takes two close records a cycle, one from each table bank, and computes N in two multiplier lanes. Each lane is a pipelined 20 by 24 multiplier, with the partial products reduced by a Dadda tree and summed by a prefix adder, then rounded to nearest with ties up and saturated. Single-pixel, overflow and tainted droplets write their count directly, and so does every other droplet with N = 1. Placement would put its one photon on the pixel with the largest charge, the lowest raster index winning a tie, which is the peak, so the direct write gives exactly the placed count and the droplet never occupies an engine. Every other droplet becomes an engine job and waits in a 32-entry queue for the lowest-numbered free engine. An engine is free while its next-job buffer is empty, placement holds no droplet for the write slot, the job in its load slot has asked the ring for every word of its box, and at most 8 photons are ahead of a new job: those left in placement and those of the job in the load slot. A job taken behind a longer droplet would wait there while another engine is idle. A job that finds the queue full, and a queued job 16 cycles before its deadline, get min(N, 15) on the peak with the box flagged dense, and each counts as a deadline cut. Expired jobs leave the queue through a register that holds one of them, so their peak writes follow one or two cycles later.
 
 Direct writes wait in a 4-entry queue for each lane. A write that finds its queue full is dropped and its word flagged dense, which the write-combining buffer is sized to avoid (see Ring and count map). A droplet with N = 1 that Assignment gives to an engine has its photon counted in PHOTONS_PLACED as if an engine had placed it, unless its write is dropped. The photons of single-pixel, overflow and tainted droplets are not counted. u_close hands each counted photon to the next engine in turn, in the photon_written bit of the engine's job port, which is valid with or without a job. The engine counts it in a cycle in which it places no photon. With 3 engines and both lanes writing, an engine receives two in every three cycles, while placement leaves at least every other cycle free, so the backlog grows by at most one in six cycles. Counted droplets have at least two pixels, and their densest pattern is one two-pixel droplet in every 6 pixels, for example vertical pairs on every even column in two rows of every three. The 128 pairs close in the row below them, two a cycle for 64 cycles, and the next two rows close none. An engine that places photons throughout that row receives 43 of the photons and counts at least 32, so at most 11 wait, within the engine's 4-bit count, which saturates at 15. The 128 cycles without closes leave 64 free cycles to count them. No testbench run places photons while such a row closes.
 
@@ -200,11 +204,35 @@ Ring and count map
 
 Beat b of row r is written into u_ring_bank(b mod 4) at word 16 (r mod 8) + b div 4. Each bank is written one cycle in four and serves one engine read in each other cycle, granted in round-robin order. A droplet's box is read well before its first row is overwritten, because the deadline falls before that row's read-out.
 
-u_cmap_mem holds 8 rows of 16 words. Writes pass through a 12-word write-combining buffer with nibble masks, which takes one engine write and two lane writes a cycle and writes one word a cycle into u_cmap_mem. It drains a word that has waited 8 cycles, and any word while it holds 4 or more. A drain that picks the word being read is dropped, because the read takes that word's counts along. An engine write always finds a free word, and lane writes are let in only while 4 words will be free in the next cycle, counting the drain in progress and counting every write already let in as a new word. The one exception is a lane write whose word is read within 12 words (the peak of a job that expired in the queue). From the cycle after it reaches its lane port, it and the engines wait for 3 free words, so that it is written before its read.
+u_cmap_mem holds 8 rows of 16 words. Writes pass through a 12-word write-combining buffer with nibble masks, which takes one engine write and two lane writes a cycle and writes one word a cycle into u_cmap_mem. A write to a word that the buffer holds merges into its entry. The buffer is busy while it holds 4 or more words. It drains a word that has waited 8 cycles first, then, while busy, a word that has waited at least 4 cycles, and then any word while busy. It never drains a word that a write enters in the same cycle. A drain that picks the word being read is dropped, because the read takes that word's counts along.
 
-The buffer is sized for the direct writes of the vertical one-photon droplets of 4 rows on every even column (design review R4). 128 of them close in one row, two a cycle in column order, and their peaks spread over 4 rows, so a row of closes writes up to 64 different words against the port's 64 writes a row. The writes to one word arrive within about 4 cycles and merge in the buffer, while about 4 words fill, 4 drain and 4 are kept free for admission. An 8-word buffer holds the lanes about one cycle in four in this case, and their queues overflow.
+An engine write always finds a free word. Lane writes are let in only while 4 words will be free in the next cycle, counting the drain in progress. The count is by word: a write already let in takes a new word only when the buffer does not hold its word and no other write of the same cycle goes to that word, and a write that will be discarded as late is counted as a new word. The one exception is a lane write whose word is read within 12 words (the peak of a job that expired in the queue). From the cycle after it reaches its lane port, it and the engines wait for 3 free words, so that it is written before its read.
 
-A written bit per word replaces the clearing writes, and a dense bit per word travels with the counts to cnt_dense. A read-out takes any buffered write for its word along, and a write that arrives after its word's read has been issued is discarded and counted in LATE_WRITES.
+The buffer is sized for the direct writes of vertical one-photon droplets of 4 rows on every even column (design review R4). The 128 droplets of such a row close two a cycle in column order, and each writes its peak, which can lie in any of its 4 rows. The 8 droplets under one word close within 4 cycles and write at most 4 words, one in each row, so the row brings up to 64 words in 64 cycles against one drain a cycle. Every word has all its writes within 4 cycles of its first. The drain takes words that have waited 4 cycles, which are complete, so each word takes one entry and one drain. About 4 words are then filling, about 4 wait to drain and 4 are kept free for admission, which is 12. With 8 words the drain takes words that are still filling, their later writes take a second entry and a second drain, and the lanes are held until their 4-entry queues overflow.
+
+A written bit per word replaces the clearing writes, and a dense bit per word travels with the counts to cnt_dense. A read-out takes any buffered write for its word along, and a write that arrives after its word's read has been issued is discarded and counted in LATE_WRITES. A position carries a 2-bit frame tag, which wraps after four frames, so a write counts as ahead of the read only when its word lies within one frame (4,096 words) after the last word read, and a dense mark only when its box starts within one frame after the last row read. A later write is discarded as late and a later mark is dropped, so neither lands in another row.
+
+Floorplan
+~~~~~~~~~
+
+The outline is fixed at RTL freeze. The core is 284.256 by 140.400 um (520 rows of 0.27 um) inside a margin of 2.16 um, so the die is 288.576 by 144.720 um (41,763 um2), 2:1 with the long axis west to east. The outline was sized at 54% utilization from the synthesis of release 1.4, which fills it to 54.03%, and later RTL fits inside it at whatever utilization it reaches. The 520 rows put the north core edge on the M4 track grid, so the macros flush with it keep their pins on track.
+
+The macros follow the data flow from west to east. The label buffer and the two label-table banks stand at the west edge under the labeler, the ring banks stand where the labeler ends and the engines begin (at 68% of the width), and the count map stands at the north end of the east edge. Every macro lies flush with the north or south core edge, with a halo of 2.16 um. The table banks leave a channel of 17.29 um between them for the label-table loop, and each pair of ring banks leaves one of 12.98 um. Corners are lower-left corners in die coordinates, in um.
+
+=================== ======= ======= ========= =========
+Instance            x       y       Core edge Pins face
+=================== ======= ======= ========= =========
+u_label.u_lbuf_mem  2.160   114.528 North     East
+u_label.u_ltab_mem0 2.160   2.160   South     East
+u_label.u_ltab_mem1 27.810  2.160   South     West
+u_ring.u_ring_bank0 172.260 120.960 North     East
+u_ring.u_ring_bank1 201.960 120.960 North     West
+u_ring.u_ring_bank2 172.260 2.160   South     East
+u_ring.u_ring_bank3 201.960 2.160   South     West
+u_cmap.u_cmap_mem   278.046 108.960 North     West
+=================== ======= ======= ========= =========
+
+Macro corners lie on the 48 nm M4 track grid in y, so u_label.u_lbuf_mem, which is 28.0 um tall, sits 0.032 um below the north edge. The floorplan check (``make check_floorplan``) holds the core and the die to these sizes, each macro to its corner, its edge and its pin side, and the utilization between 53% and the placement density of 62%. The utilization that the present RTL reaches is measured by the flow and given in the run records.
 
 Clocking
 ~~~~~~~~
