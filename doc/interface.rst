@@ -96,9 +96,7 @@ A count is the number of photons that the block assigns to the pixel, from 0 to 
 
 cnt_dense is high on the four beats of each count-map word (16 pixels of one row, beats 4w to 4w + 3 of the row) whose counts were cut short. This happens when a run of pixels in the word could not be labeled, when the word lies in the bounding box of a droplet that touched such a run, and when the word lies in the bounding box of a droplet that was not completely placed by its deadline. The counts of a word without cnt_dense are exactly those of the specification. The 3 engines place 0.75 photons a cycle, which covers 0.1875 photons per pixel spread evenly over the frame. Denser frames, and droplets with more photons than an engine can place before their deadline, can be cut. After a frame denser than the rated load, words of droplets in the first 16 rows of the frame that follows it can also be flagged. DENSE_WORDS counts the flagged words, and the dense bit of STATUS is set by the first of them.
 
-A run is dropped when no label is free for it or when the table queue has no room for its beat's operations (specification, section Labeling). While either parity has fewer than two free labels, due closes take places in the table queue ahead of the beat, because only closes return labels. A run that joins live droplets, and so needs no new label, can then be dropped for want of room. For example, after a row of 128 single pixels has taken every label, a next row with a joining run under every other beat from 30 to 60 drops some of those runs, since the singles between them close at the same time. Only the joining runs are dropped, and only the words of the joins and of the singles that they touch are flagged. While both parities have two or more free labels, closes leave three places free for the beat.
-
-Frames that follow back to back share the labels at their boundary. Row 0 of the new frame starts its droplets while those of row 255 of the old frame are still closing, so runs of row 0 can be dropped once the two rows together hold more droplets than the 128 labels, even in a frame of about 0.002 photons per pixel. The specification (section Labeling) gives the limit, with examples of pairs of rows that lose nothing and a gap between frames that avoids it.
+A run is dropped when no label is free for it or when the table queue has no room for its beat's operations (specification, section Labeling), which can happen in frames denser than the rated load. Its word and the words of the droplets that touch it are then flagged as above, and DROPPED_RUNS counts the beat.
 
 Register port
 -------------
@@ -136,7 +134,7 @@ Address Name             Access Reset value  Contents
 0x3C    PHOTONS_PLACED   RO     0            Photons of every droplet that the specification's section Assignment gives to an engine, including those with N = 1 that close and dispatch writes directly. Photons that a deadline puts on one pixel at once (specification, section Deadlines and dense words) are not counted. 32 bits, wrapping
 0x40    SKIPPED_FRAMES   RO     0            Start beats ignored for want of an enabled configuration, 16 bits, saturating
 0x44    STATUS_CLEAR     WO     0            Writing 1 to bit 0 clears the sticky bits of STATUS, the counters from 0x24 to 0x40 and OVERFLOW_CLOSES
-0x48    OVERFLOW_CLOSES  RO     0            Droplets closed for overflow (specification, section Hits and droplets), 16 bits, saturating
+0x48    OVERFLOW_CLOSES  RO     0            Droplets closed for overflow, every member of L in the specification's section Hits and droplets, single pixels included, 16 bits, saturating
 ======= ================ ====== ============ ===========================================================
 
 The engine count in PARAMS is the ENGINES parameter of the build. The CONFIG_STATUS register is kept in the reg_clk domain. The registers from 0x20 to 0x40 and OVERFLOW_CLOSES at 0x48 are core status and are read through a snapshot. A write to STATUS_CLEAR also passes to the core, and is acknowledged once the core has cleared.
