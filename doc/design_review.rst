@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame-boundary limit and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
+The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -15,23 +15,23 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R1
      - One-photon single pixels on every other column of every other row (0.25 photons per pixel) need one count-map write a cycle, against 0.75 left by clearing writes. The backlog grows by 32 writes a row pair and counts are lost without a flag.
      - Serious
-     - A written bit per word replaces the clearing writes, and an 8-word write-combining buffer with nibble masks merges the single-pixel counts of a word into one write.
+     - A written bit per word replaces the clearing writes, and a write-combining buffer with nibble masks (12 words, see R4) merges the single-pixel counts of a word into one write.
      - ``+test=singles``: a whole frame of that pattern, counts equal to the model, no cnt_dense, LATE_WRITES zero.
    * - R2
      - Singles at columns 3, 5 and 7 get labels of parity p, 1-p, p, so a run at columns 4 to 7 below needs two reads of one table bank in one cycle. About half of all two-root merges hit this.
      - Serious
-     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle. A root that gains three operations in two beats (a segment in one beat, then a joining segment and a move in the next) exceeds its bank's rate even so. The queue therefore folds an addition into the addition pushed just before it when both go to the same label, and a new label takes the other parity than the root used last along the row, so that the move crosses banks (specification, Labeling).
-     - ``+test=shapes``: same-parity merges and U and W shapes, counts equal to the model. ``make merge_rate``: rings 8 columns apart, each absorbing a single and then a droplet started inside it, no run dropped.
+     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle. A root that gains three operations in two beats (a segment in one beat, then a joining segment and a move in the next) exceeds its bank's rate even so. The queue therefore folds an addition into the last addition pushed to the same label, past up to two moves and never past a close, while at least two entries stand ahead of the earlier one, and a new label takes the other parity than the root used last along the row, so that the move crosses banks (specification, Labeling).
+     - ``+test=shapes``: same-parity merges and U and W shapes, counts equal to the model. ``+test=singles``: after its four frames, the merge_rate frame (rings 8 columns apart, each absorbing a single and then a droplet started inside it) and the fold frame (two singles 6 columns apart joined by a 6-pixel run in the next row, 8 columns apart along the row, at all eight column offsets), no run dropped.
    * - R3
      - A photon on row 255 closes only when the next row passes. In the last frame of an acquisition no row follows, so its count leaves as zero without a flag and its label stays live into the next frame.
      - Serious
-     - After row 255 the close checker runs one more row on its own counter. It overlaps row 0 of a following frame, which cannot close anything before its row 1.
+     - In row 255 a second check closes each droplet 5 beats after its latest pixel, and after the last beat the close checker runs a pass of 5 cycles on its own counter for the last beats of rows 254 and 255 (specification, Closing). The pass overlaps row 0 of a following frame, which cannot close anything before its row 1.
      - ``+test=frame_edges``: a frame followed by a gap of over 600 cycles with droplets on rows 252 to 255, and back-to-back frames with droplets at the same columns of rows 255 and 0.
    * - R4
      - With banks by row, the bank of a droplet's first row is written for the whole row in which most 4-row droplets close, so 4x4 blocks at 0.248 photons per pixel or vertical 4-pixel droplets miss their deadlines. With the ring interleaved, the 128 vertical one-photon droplets that close in one row still fill the 32-entry job queue, since each takes an engine through a fetch of 4 words from one bank, and the peak writes of the rejected ones overflow the close lanes' 4-entry write queues behind an 8-word combining buffer (seen in ``+test=blocks``).
      - Serious
-     - The ring is interleaved by beat (bank = beat mod 4), so each bank is written one cycle in four. Deadlines are set per word. A droplet with N = 1 is written at its peak by u_close, which equals its placement, and its photon is still counted in PHOTONS_PLACED through the engines. The write-combining buffer holds 12 words, so the peak writes of a row of such droplets merge in column order without holding the lanes.
-     - ``+test=blocks``: both patterns, with the blocks at 99% of the rated load of 3 engines (285 photons in every 6 rows), counts equal to the model, no cnt_dense. ``+test=workload``: the engines' throughput figure.
+     - The ring is interleaved by beat (bank = beat mod 4), so each bank is written one cycle in four. Deadlines are set per word. A droplet with N = 1 is written at its peak by u_close, which equals its placement, and its photon is still counted in PHOTONS_PLACED through the engines. The write-combining buffer holds 12 words and admits lane writes by word, so that a write into a word already held takes no new entry. It drains words that have waited 4 cycles, which are complete, before words still filling, and never a word written in the same cycle, so each word of a row of such droplets takes one entry and one drain and the lanes are not held (specification, Ring and count map).
+     - ``+test=blocks``: both patterns, with the blocks at 99% of the rated load of 3 engines (285 photons in every 6 rows), counts equal to the model, no cnt_dense. ``+test=registers``: the hazards frame, whose first 64 rows hold 13 bands of the vertical droplets with their peaks on random rows, counts equal to the model and no word flagged. ``+test=workload``: the engines' throughput figure.
    * - R5
      - A deadline at the start of a row's read-out comes after the read of the word that it protects, so late counts leave 8 rows later in an unflagged row.
      - Serious
@@ -95,8 +95,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R17
      - When a frame's last row holds close to 128 live labels and the next frame follows back to back, the closing pass of row 255 and row 0 of the new frame share the table queue, the row-255 labels free too slowly and row 0 drops runs (72 runs from a frame of rated single pixels followed by a frame of blocks, in the labeler's unit harness).
      - Moderate
-     - The case is beyond the 128 labels of the hand-off sheet. Row 255 still holds its labels when row 0 starts new droplets, and they return only as the closing pass reads their droplets out of the table, at most two a cycle. The specification (Labeling) states the limit, which the pass of R19 raised, and runs beyond it are dropped and flagged dense. With the labeler of ee26c42 the pair above drops 62 runs, all flagged.
-     - ``+test=exhaust``: after its stress pair, the frame pairs of R19.
+     - Row 255 closes its droplets during that row, 5 beats behind the labeling position, and the label buffer never holds its labels, so they are free once their closes are pushed. Closes in the third and fourth queue entries issue as side reads on the idle read ports while the head and the second entry are first operations of new labels in the two banks, as row 0's are (specification, Labeling and Closing).
+     - ``+test=exhaust``: the frame pairs of R19, no run dropped and no word flagged. The same run's short frame, a row of 128 singles followed by joining runs, drops nothing either.
    * - R18
      - The label graph as built holds about 7,400 flip-flops and 70,000 cells, and its beat loop, from the window's roots through the merge decision to the state of all 128 labels, misses 1.25 ns by 379 to 651 ps after placement.
      - Serious
@@ -105,8 +105,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R19
      - The frame-boundary limit of R17 is reached by sparse frames. 65 one-photon singles on the even columns 126 to 254 of row 255, followed back to back by 64 singles on the even columns 0 to 126 of row 0, hold 129 labels before the closing pass returns one, so one single of row 0 is dropped and its word flagged, in frames of about 0.001 photons per pixel. Inside a frame the same two rows cannot drop anything.
      - Moderate
-     - The pass after row 255 checks beats 62 and 63 of row 254 and then only the beats of row 255 that labeled a segment, so the first closes are due in the third cycle after the last beat, in column order. The label buffer already released row 255's labels at the frame end. The proposal to mark every live droplet closed at once was tried in simulation (run 2026-12-26-frame-2) and not taken, because it hands the closes to the scanner in label order, so the two close lanes write distant words, and 128 one-photon droplets of 4 rows ending on row 255 lost 18 lane writes and flagged 16 words once an earlier frame pair had rotated the labels. Row 0 can now start 9 droplets more than row 255 left labels free before its own operations fill the table queue, so 65 and 64 lose nothing and 74 and 64 drop one run. Denser pairs drop more than before, because the early closes raise the queue's level for the rest of row 0. 96 and 96 drop runs in 23 beats against 15, 112 and 112 in 39 against 24, while 128 and 128 stay at 32 (run 2026-12-26-frame-2). The specification (Labeling, Closing), the interface (Counts) and the integration notes state the limit.
-     - ``+test=exhaust``: 64, 65 and 73 singles against 64 give no flag, 74 against 64 drop exactly one run and flag one word, 128 against 128 drop runs in exactly 32 beats over 15 words of row 0, and the same with 64 idle cycles between the frames drop nothing. After these pairs, 128 one-photon droplets of 4 rows ending on row 255 must flag nothing, which closing every live droplet at once fails (runs 2026-12-26-frame-3 and -frame-8). The remaining limit is open (signoff/pending, frame_boundary_drops). A trace of the 74 and 64 pair shows the table queue's issue rate of one operation per bank a cycle as the resource that runs out, and closes issued as side reads on the idle read ports pass every pair up to 116 and 128 in simulation (runs frame-10 to frame-21). That change is not in the RTL, because the floorplan's outline from its larger synthesis stops the grid stage.
+     - The fix of R17 removes the limit. The closes of row 255 fall due in column order, so the two close lanes write neighbouring words. Closing every live droplet at once at the frame end was not taken, because it hands the closes to the scanner in label order, so the two close lanes write distant words, and 128 one-photon droplets of 4 rows ending on row 255 lost 18 lane writes and flagged 16 words once an earlier frame pair had rotated the labels (run 2026-12-26-frame-2).
+     - ``+test=exhaust``: one sequence of back-to-back frames with 64, 65, 73 and 74 singles on row 255 against 64 on row 0, 128 against 128 with and without 64 idle cycles between the frames, and 64 against 128, with no run dropped and no word flagged. After these pairs, 128 one-photon droplets of 4 rows ending on row 255 must flag nothing.
    * - R20
      - The macro grid holds 2% only where M8 straps of both supplies cross near each end of a macro. A fakeregfile whose end pin rows fall about 10.5 um from the nearest stack, which the floorplan does not exclude, drops by hand estimate 13.8 mV on VDD and 14.7 mV on VSS at 6.4 mW with four straps, against 14 mV.
      - Moderate
@@ -115,8 +115,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R21
      - ENGINES changed after the outline had been fixed from a synthesis of 4 engines, and the specification gives no floorplan section in which the outline, the utilization at 3 engines and the run that measured them could be checked.
      - Moderate
-     - The floorplan derives the outline from the synthesized area at 54% on every run, so the outline follows the RTL of 3 engines (53.99%, die 282.1 x 144.7 um, run place-11). A floorplan section in the specification is still to be written.
-     - ``make check_floorplan`` (utilization and outline items) in CI.
+     - The outline is fixed in the flow's settings at the numbers of release 1.4 (core 284.256 x 140.400 um in 520 rows, die 288.576 x 144.720 um, 54.03% at its synthesis), with the eight macro corners, and the specification's Floorplan section gives them. Later RTL fits inside at whatever utilization it reaches.
+     - ``make check_floorplan`` in CI: items outline/core, outline/die and macro/NAME/place hold the outline and the macro corners, and the utilization item holds the utilization between 53% and the placement density of 62%.
    * - R22
      - DEADLINE_MARGIN is 48 cycles, while the margin needed is 11 ENGINES + 3 cycles: 36 at 3 engines and 47 at 4, but 58 at 5, which the hand-off sheet also accepts.
      - Minor
