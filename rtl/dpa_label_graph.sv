@@ -512,12 +512,23 @@ module dpa_label_graph
     end
   end
 
+  // Closes of an earlier frame are picked ahead of all others, and when the queue has
+  // room for one close only, the bank with the older close takes it. Otherwise the closes
+  // of row 255 wait behind those of a dense frame that follows and miss their read-out.
+  logic [LABELS-1:0] stale;
+  logic [LABELS-1:0] stale_next;
+  logic              stale_any [2];
+  logic              stale_any_next [2];
+
   // close scanner, one close per bank a cycle within the room that the queue allows
   logic [63:0] pending_set [2];
   logic [63:0] marked_set [2];
+  logic [63:0] stale_set [2];
   logic [63:0] chosen_set [2];
   logic [63:0] pending_one [2];
   logic        pending_any [2];
+  logic [1:0]  rank [2];
+  logic        second_first;
   logic        pick [2];
   logic [5:0]  picked [2];
   logic [LABELS-1:0] dispatched;
@@ -528,14 +539,29 @@ module dpa_label_graph
       for (int j = 0; j < 64; j++) begin
         pending_set[p][j] = pending[2*j + p];
         marked_set[p][j] = marked[2*j + p];
+        stale_set[p][j] = stale[2*j + p];
       end
-      chosen_set[p] = marked_any[p] ? marked_set[p] : pending_set[p];
+      if (stale_any[p])
+        chosen_set[p] = stale_set[p];
+      else if (marked_any[p])
+        chosen_set[p] = marked_set[p];
+      else
+        chosen_set[p] = pending_set[p];
       pending_one[p] = chosen_set[p] & ~below(chosen_set[p]);
       picked[p] = encode(pending_one[p]);
+      rank[p] = {stale_any[p], marked_any[p]};
     end
-    pick[0] = pending_any[0] && close_allow != 2'd0;
+    second_first = pending_any[1] && rank[1] > rank[0];
+    pick[0] = pending_any[0] && (close_allow == 2'd2 || (close_allow == 2'd1 && !second_first));
     pick[1] = pending_any[1] && close_allow > (pick[0] ? 2'd1 : 2'd0);
-    close_picks = {1'b0, pick[0]} + {1'b0, pick[1]};
+    // the count of picks does not depend on which bank goes first, which keeps the
+    // bank order off the queue's room and the beat's admission
+    if (close_allow == 2'd0 || (!pending_any[0] && !pending_any[1]))
+      close_picks = 2'd0;
+    else if (close_allow == 2'd2 && pending_any[0] && pending_any[1])
+      close_picks = 2'd2;
+    else
+      close_picks = 2'd1;
     for (int i = 0; i < LABELS; i++)
       dispatched[i] = pick[i % 2] && pending_one[i % 2][i / 2];
   end
@@ -562,6 +588,29 @@ module dpa_label_graph
         coming_now = coming_now | arriving[2*j + p];
       pending_any_next[p] = !decided_rst && ((pick[p] ? waiting_after : waiting_now) || coming_now);
       marked_any_next[p] = pick[p] ? marked_after : marked_now;
+    end
+  end
+
+  // a close is stale while its droplet belongs to a frame before the one being labeled
+  always_comb begin
+    for (int i = 0; i < LABELS; i++)
+      stale_next[i] = pending_next[i] && tag[i] != stamp_frame;
+    for (int p = 0; p < 2; p++) begin
+      stale_any_next[p] = 1'b0;
+      for (int j = 0; j < 64; j++)
+        stale_any_next[p] = stale_any_next[p] | stale_next[2*j + p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || decided_rst) begin
+      stale <= '0;
+      stale_any[0] <= 1'b0;
+      stale_any[1] <= 1'b0;
+    end else begin
+      stale <= stale_next;
+      stale_any[0] <= stale_any_next[0];
+      stale_any[1] <= stale_any_next[1];
     end
   end
 
