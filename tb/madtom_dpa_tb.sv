@@ -7,7 +7,7 @@ module madtom_dpa_tb;
   localparam int READ_LEAD = 7;
   localparam int DEADLINE_MARGIN = 48;
   localparam int PHOTON_CYCLES = 2;
-  localparam int SLOTS = 14;
+  localparam int SLOTS = 16;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
@@ -19,6 +19,11 @@ module madtom_dpa_tb;
   // first slot of the cases that a run plays after its bench-made frames
   localparam int ADDED_SLOT = 7;
   localparam int DENSE_FRAMES = 7;
+
+  // rated frames that the exhaust run plays ahead of dense frames
+  localparam int WORKLOAD_SLOT = ADDED_SLOT + DENSE_FRAMES;
+  localparam int BLOCKS_SLOT = WORKLOAD_SLOT + 1;
+  localparam int RATED_AHEAD = 4;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
@@ -1637,11 +1642,13 @@ module madtom_dpa_tb;
       expect_counters(slots.size());
     endtask
 
-    // Frames far above the rated load, back to back with rising density. Any word may be cut
-    // short, but then it must be flagged before it is read, and every word without the flag
-    // holds the model's counts.
+    // Frames far above the rated load, back to back with rising density, the first few each
+    // behind a rated frame, whose last closes then meet the dense frame's labeling. Any word
+    // of these frames may be cut short, but then it must be flagged before it is read, and
+    // every word without the flag holds the model's counts.
     static task run_dense(input int first, input int frames);
       int id;
+      int played;
       logic [31:0] status;
       logic [31:0] dropped;
       logic [31:0] cuts;
@@ -1649,11 +1656,18 @@ module madtom_dpa_tb;
 
       reset_both();
       dense_words_seen = 0;
-      for (int slot = first; slot < first + frames; slot++)
+      played = 0;
+      for (int slot = first; slot < first + frames; slot++) begin
+        if (slot - first < RATED_AHEAD) begin
+          play_frame((slot == first) ? WORKLOAD_SLOT : BLOCKS_SLOT, 0, id, 1);
+          played++;
+        end
         play_frame(slot, 0, id, 1);
+        played++;
+      end
       wait_quiet();
 
-      expect_register(REG_FRAMES_DONE, frames);
+      expect_register(REG_FRAMES_DONE, played);
       expect_register(REG_DENSE_WORDS, dense_words_seen, 32'hFFFF, " (words flagged on the bus)");
       expect_register(REG_FRAMING_ERRORS, 0);
       csr_read(REG_DROPPED_RUNS, dropped);
@@ -2316,8 +2330,12 @@ module madtom_dpa_tb;
       steps::load_case(names[index], index);
     case (test)
       "singles": added = '{"merge_rate", "fold"};
-      "exhaust": for (int k = 0; k < DENSE_FRAMES; k++)
-                   added.push_back($sformatf("dense_%0d", k));
+      "exhaust": begin
+        for (int k = 0; k < DENSE_FRAMES; k++)
+          added.push_back($sformatf("dense_%0d", k));
+        added.push_back("workload_0");
+        added.push_back("blocks");
+      end
       default:   ;
     endcase
     foreach (added[index])
