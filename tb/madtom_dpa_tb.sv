@@ -12,6 +12,7 @@ module madtom_dpa_tb;
   localparam int SHORT_BANDS = 14;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam int FIT_PHOTONS = 81;
+  localparam int PREFETCH_RUN = 22;
 
   // Slots 2 and 3 are rewritten by the frame-boundary run, so the short frame has its own.
   localparam int SHORT_SLOT = 6;
@@ -755,6 +756,30 @@ module madtom_dpa_tb;
                       FIT_PHOTONS * int'(settings.energy) * weight[pixel] / 100);
           put_pixel(slot, top + 3, 135, 300);
         end
+      end
+    endfunction
+
+    // Each band holds two droplets of 149 photons on the left of its last row, which keep
+    // engines 0 and 1 placing for about 300 cycles, and then PREFETCH_RUN droplets of 2
+    // photons and 4 rows, one a beat, which close behind them and all go to engine 2. Loading
+    // such a droplet takes longer than placing the one before it, so the run leaves the queue
+    // before its deadline only when engine 2 takes each job while it still loads the one
+    // ahead. The run is the longest that does, and needs tuning if the load time changes.
+    static function void make_prefetch_frame(input int slot, input config_t settings,
+                                             input string name);
+      int top;
+      int charge [4] = '{400, 600, 500, 500};
+      clear_slot(slot, name);
+      slot_config[slot] = settings;
+      for (int band = 0; band < 31; band++) begin
+        top = 8 * band + 1;
+        for (int c = 0; c < 4; c++) begin
+          put_pixel(slot, top + 3, c, 37000 + 100 * c);
+          put_pixel(slot, top + 3, 6 + c, 37400 - 100 * c);
+        end
+        for (int k = 0; k < PREFETCH_RUN; k++)
+          for (int r = 0; r < 4; r++)
+            put_pixel(slot, top + r, 16 + 4 * k, charge[(r + k) % 4]);
       end
     endfunction
 
@@ -2340,7 +2365,8 @@ module madtom_dpa_tb;
     if (test == "blocks") begin
       steps::make_window_frame(1, PEAK_CONFIG, "window frame");
       steps::make_join_frame(2, MERGE_CONFIG, "join frame");
-      for (int slot = 1; slot < 3; slot++) begin
+      steps::make_prefetch_frame(3, MERGE_CONFIG, "prefetch frame");
+      for (int slot = 1; slot < 4; slot++) begin
         steps::find_droplets(slot);
         steps::place_droplets(slot);
       end
@@ -2361,7 +2387,7 @@ module madtom_dpa_tb;
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
       "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1});
-      "blocks":      steps::run_frames(3);
+      "blocks":      steps::run_frames(4);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
         steps::run_pair(1);
