@@ -80,7 +80,10 @@ foreach bank {0 1} {
   set worst {}
   set status [catch {
     set ends {}
-    foreach path [find_timing_paths -to [dict get $banks $bank] -path_delay max -group_path_count 640 -endpoint_path_count 10] {
+    # The D pins alone, since a scan chain may start at a bank register's
+    # scan input, whose paths come from a port.
+    set data_pins [get_pins [lmap cell [dict get $banks $bank] {expr {"[get_full_name $cell]/D"}}]]
+    foreach path [find_timing_paths -to $data_pins -path_delay max -group_path_count 640 -endpoint_path_count 10] {
       set end [lindex [get_property $path points] end]
       lappend ends [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $end pin]] \
         [get_property $end arrival] [get_property $path slack]]
