@@ -6,23 +6,23 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 Release 1.4 (7a87444) is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-12), on the routed, filled GDS of route-17 and eco-14, built by `make signoff` in a clean clone of 3160840 with an empty build folder, from the RTL frozen at ec658dc. Setup at SS is +22.2 ps and the closest hold is +4.5 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.3 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass, and every own check passes on its database. The figures of the table below are those of release 1.4 unless a row names a later run.
 
-The tip is not signed off. Its RTL, frozen again at b334915, mends faults of function found on release 1.4, each with a testbench check that fails on the RTL of release 1.4 and passes on the tip (runs/runs.rst, Function repairs):
+The tip is not signed off. Its RTL, frozen again at 7df92b2, mends faults of function found on release 1.4, each with a testbench check that fails on the RTL of release 1.4 and passes on the tip (runs/runs.rst, Function repairs):
 
 - An engine compares the whole 5-bit box column with the box width, so a neighbour's hit at box column 16 to 19 is no longer placed on.
 - An engine takes a job only while at most 8 photons are ahead of it, counting the job in its load slot, so a second long job goes to an idle engine instead of waiting to be cut.
 - The label-table queue folds an addition into the last addition to the same label across the moves pushed after it, so the fold pattern passes at every column offset.
-- Waiting closes are marked every 32 cycles and take any place once a marked close waits past the next sweep, closes issue as side reads beside fresh additions, row 255 closes in its own row, and the beat keeps its reserve when labels are short. No frame-boundary pair and no join after a row of singles drops a run, and the count map takes a write or dense mark as ahead of the read only within one frame.
+- Waiting closes are marked every 32 cycles and take any place once a marked close waits past the next sweep, closes of an earlier frame are picked first, closes issue as side reads beside fresh additions, row 255 closes in its own row, and the beat keeps its reserve when labels are short. No frame-boundary pair and no join after a row of singles drops a run, a rated frame followed by a dense frame keeps its counts, and the count map takes a write or dense mark as ahead of the read only within one frame.
 - The window keeps the close and dense mark of a target that the beat's second segment closes.
 - The count-map buffer admits lane writes by word, so vertical one-photon droplets of 4 rows on every even column no longer drop writes.
 - OVERFLOW_CLOSES (0x48) counts droplets closed for overflow, and PARAMS gives version 2.
 
-The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The tip's RTL is laid out by a rebuild in a clean clone of b334915 (`make signoff LATE_THREADS=8`, started in this form): 137,204 synthesized cells, 55.56% of the fixed outline after placement, -17.0 ps of setup at SS after placement with ideal clocks, the label-table loop at 951.1 and 949.6 ps, and the floorplan check at 79 of 79 (place-21). Its later stages are recorded in runs/runs.rst as they finish. The bench passes its twelve runs on the tip in 32.4 s of simulation, with the merge_rate frame and the fold frame in the singles run, and the four-state check passes on the tip's RTL.
+The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The tip's RTL is laid out by a rebuild in a clean clone of 7df92b2 (`make signoff LATE_THREADS=8`), whose stages are recorded in runs/runs.rst as they finish: 137,516 synthesized cells, 55.46% of the fixed outline at the floorplan, -23.6 ps of setup at SS after placement with ideal clocks (place-22), -0.6 ps after the tree (cts-21). The label-table loop is at 959.0 and 907.1 ps after placement, and the floorplan check passes 79 of 79 items. A global route of the placement overflows 570 times, all over the labeler west of x = 80 um, against 277 for the RTL before the close scanner's order by frame and 294 after the tree on release 1.4 (grt-19), so the routing stages of this rebuild are the test of whether the detailed router still resolves them. The bench passes its twelve runs on the tip, with the merge_rate frame and the fold frame in the singles run and rated frames before dense ones in the exhaust run, the four-state check passes on the tip's RTL (1,397 core and 171 reg cycles), and CI on a clean clone of 6c9ef3f passes every step, with the mutants at 30 of 30 and 17 of 20.
 
 Still open (signoff/pending): global route leaves 294 overflows on release 1.4 that the detailed router resolves (grt-19), the placed instance count is far above the estimate, mutants survive with written reasons, and CI takes longer than its aim of 20 minutes on a shared machine.
 
 Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
-The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and the west and east buses have port registers), again at ec658dc for release 1.4, and again at b334915 for the repairs above. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
+The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and the west and east buses have port registers), again at ec658dc for release 1.4, and again at 7df92b2 for the repairs above. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
 ![routed layout, 2026-12-27-eco-14](runs/route.png)
 
@@ -38,7 +38,7 @@ The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and th
 | Power | sign-off's workload | passes (5 of 5 items, 71.3 mW) | 2026-12-27-signoff-12 |
 | Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-27-signoff-12 |
 | Final netlist against the RTL | pass | passes (7 of 7 items; 2 of 20,343 register next states rest on 64 random runs of 20,000 cycles) | 2026-12-27-signoff-12 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items) on the tip, the merge_rate and fold frames in the singles run, 32.4 s of simulation; 12 of 12 on release 1.4, with the merge_rate frame run apart | signoff run --only design,bench on b334915; 2026-12-27-signoff-12 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items) on the tip, the merge_rate and fold frames in the singles run, 1,296 us simulated (53.8 s on a loaded machine, about 34 s unloaded); 12 of 12 on release 1.4, with the merge_rate frame run apart | CI on a clean clone of 6c9ef3f; 2026-12-27-signoff-12 |
 | Coverage | 90% of lines and branches | 99.33% of lines, 98.87% of branches | 2026-12-27-signoff-12; CI on a clean clone of 8cae6a1 |
 | Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-27-signoff-12; 2026-12-25-mutants-1 |
 | CI | about 20 minutes | 1,646 s on a clean clone of 8cae6a1 and 1,762 s on 3160840, beside the rebuild of release 1.4; 1,089 s to 1,526 s on earlier commits | clean clones with an empty HOME, with other runs on the machine |
@@ -46,9 +46,9 @@ The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and th
 | Four-state check (own) | no unknown control output after reset | passes on the RTL and on the routed netlist of release 1.4 (1,397 core and 171 reg cycles, 440 count beats), as on every netlist of the flow before | make four_state; 2026-12-27-four-state-8; 2026-12-26-four-state-3, -5, -7 |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
-| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 137,204 on the tip (20,633 flip-flops in the synthesis log); 133,132 as sign-off counts them on release 1.4 (120,493 without buffers and ties, 20,306 flip-flops), 133,140 in its synthesis log | 2026-12-27-place-21; -signoff-12, -place-19 |
-| Placed instances | about 50,000 (estimate) | 138,957 after placement on the tip; 134,812 after placement and 143,046 after the eco stage on release 1.4 (138,511 cells counted by sign-off, fill and taps aside) | 2026-12-27-place-21; -place-19, -eco-14, -signoff-12 |
-| Starting utilization and outline | 54%, 2:1, long axis west to east, fixed at RTL freeze; die between 41,762 and 41,764 um2 | core 284.256 x 140.400 um, die 288.576 x 144.720 um (41,762.7 um2), fixed in the flow; 54.03% on release 1.4 and 55.56% on the tip after placement; floorplan check 69 of 69 on release 1.4, 79 of 79 on the tip (with the outline and macro corner items) | make check_floorplan in the make of signoff-12; in the rebuild of place-21 |
+| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 137,516 on the tip; 133,132 as sign-off counts them on release 1.4 (120,493 without buffers and ties, 20,306 flip-flops), 133,140 in its synthesis log | 2026-12-27-place-22; -signoff-12, -place-19 |
+| Placed instances | about 50,000 (estimate) | 141,150 after placement and 145,364 after the tree on the tip; 134,812 after placement and 143,046 after the eco stage on release 1.4 (138,511 cells counted by sign-off, fill and taps aside) | 2026-12-27-place-22, -cts-21; -place-19, -eco-14, -signoff-12 |
+| Starting utilization and outline | 54%, 2:1, long axis west to east, fixed at RTL freeze; die between 41,762 and 41,764 um2 | core 284.256 x 140.400 um, die 288.576 x 144.720 um (41,762.7 um2), fixed in the flow; 54.03% on release 1.4 and 55.46% on the tip at the floorplan; floorplan check 69 of 69 on release 1.4, 79 of 79 on the tip (with the outline and macro corner items) | make check_floorplan in the make of signoff-12; in the rebuild of place-22 |
 | Scan | 16 balanced chains, placement order | 16 chains of 1,268 or 1,269 flip-flops (20,292) | make check_floorplan in the make of signoff-12 |
 | core_clk insertion delay | at most 350 ps | 338.5 ps at SS (mean 303.2 ps), 266.8 ps at TT, 230.3 ps at FF; 333.3 ps at SS on release 1.3 | make check_clock on the final database of signoff-12; -signoff-11 |
 | Skew outside the schedule | at most 80 ps | 58.1 ps at SS, 46.4 ps at TT, 42.8 ps at FF | make check_clock on the final database of signoff-12 |
