@@ -16,9 +16,9 @@ The tip is not signed off. Its RTL, frozen again at 7df92b2, mends faults of fun
 - The count-map buffer admits lane writes by word, so vertical one-photon droplets of 4 rows on every even column no longer drop writes.
 - OVERFLOW_CLOSES (0x48) counts droplets closed for overflow, and PARAMS gives version 2.
 
-The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The tip's RTL is laid out by a rebuild in a clean clone of 7df92b2 (`make signoff LATE_THREADS=8`), whose stages are recorded in runs/runs.rst as they finish: 137,516 synthesized cells, 55.46% of the fixed outline at the floorplan, -23.6 ps of setup at SS after placement with ideal clocks (place-22), -0.6 ps after the tree (cts-21). The label-table loop is at 959.0 and 907.1 ps after placement, and the floorplan check passes 79 of 79 items. A global route of the placement overflows 570 times, all over the labeler west of x = 80 um, against 277 for the RTL before the close scanner's order by frame and 294 after the tree on release 1.4 (grt-19), so the routing stages of this rebuild are the test of whether the detailed router still resolves them. The bench passes its twelve runs on the tip, with the merge_rate frame and the fold frame in the singles run and rated frames before dense ones in the exhaust run, the four-state check passes on the tip's RTL (1,397 core and 171 reg cycles), and CI on a clean clone of 6c9ef3f passes every step, with the mutants at 30 of 30 and 17 of 20.
+The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The tip's RTL is laid out by a rebuild in a clean clone of 7df92b2 (`make signoff LATE_THREADS=8`), whose stages are recorded in runs/runs.rst as they finish: 137,516 synthesized cells, 55.46% of the fixed outline at the floorplan, -23.6 ps of setup at SS after placement with ideal clocks (place-22), -0.6 ps after the tree (cts-21), +8.8 ps after repair on global-route parasitics (repair-13), and 60 router violations after five passes of detailed routing (route-18, runs/route-18.png). The label-table loop is at 959.0 and 907.1 ps after placement, and the floorplan check passes 79 of 79 items. A global route of the placement overflows 570 times, all over the labeler west of x = 80 um, against 277 for the RTL before the close scanner's order by frame and 294 after the tree on release 1.4 (grt-19), After the tree, global route overflows 1,241 times (grt-21), and the detailed router brings them down to 60 markers over the labeler (50,687, 8,338, 7,344, 476 and 60 after its passes), against 7 in route-17 of release 1.4. The eco stage, which routes up to 20 more passes, the views and the sign-off run of this rebuild had not finished when this was written. The bench passes its twelve runs on the tip, with the merge_rate frame and the fold frame in the singles run and rated frames before dense ones in the exhaust run, the four-state check passes on the tip's RTL (1,397 core and 171 reg cycles), and CI on a clean clone of 6c9ef3f passes every step, with the mutants at 30 of 30 and 17 of 20.
 
-Still open (signoff/pending): global route leaves 294 overflows on release 1.4 that the detailed router resolves (grt-19), the placed instance count is far above the estimate, mutants survive with written reasons, and CI takes longer than its aim of 20 minutes on a shared machine.
+Still open (signoff/pending): global route leaves 1,241 overflows on the tip (grt-21) and 294 on release 1.4 (grt-19), the placed instance count is far above the estimate, mutants survive with written reasons, and CI takes longer than its aim of 20 minutes on a shared machine.
 
 Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
@@ -34,7 +34,7 @@ The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and th
 | Hold, func and shift, SS to FF | met | passes in both modes at every corner; closest +4.5 ps at FF (a scan input in the label graph), +17.1 ps at SS | 2026-12-27-signoff-12 |
 | Slew, port-register skew, clock slew | sign-off limits | no pin over 0.32 ns (worst 0.311 ns); port skew 16.9 ps at SS against 62.5; clock slew 36.7 ps against 60 | 2026-12-27-signoff-12 |
 | Static IR drop | 2% | passes (0.62% on VDD and 0.65% on VSS, both at the label-buffer macro); 1.03% and 1.37% on release 1.3 | 2026-12-27-signoff-12; 2026-12-26-signoff-11 |
-| Detailed routing, DRC, LVS | clean | 7 router violations after five passes, none after the eco stage; DRC passes (49,889 markers, all in 16 rules that stock blocks break too, none in M8.S.8 or M9.S.8); LVS passes | 2026-12-27-route-17, -eco-14, -signoff-12 |
+| Detailed routing, DRC, LVS | clean | on the tip 60 router violations after five passes (route-18), its eco stage not finished; on release 1.4 7 router violations after five passes, none after the eco stage; DRC passes (49,889 markers, all in 16 rules that stock blocks break too, none in M8.S.8 or M9.S.8); LVS passes | 2026-12-27-route-18; -route-17, -eco-14, -signoff-12 |
 | Power | sign-off's workload | passes (5 of 5 items, 71.3 mW) | 2026-12-27-signoff-12 |
 | Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-27-signoff-12 |
 | Final netlist against the RTL | pass | passes (7 of 7 items; 2 of 20,343 register next states rest on 64 random runs of 20,000 cycles) | 2026-12-27-signoff-12 |
@@ -55,7 +55,7 @@ The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and th
 | Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; built at SS table -58.3, lbuf -45.0, cmap -43.5, ring -27.8 ps, every group within 13.5 ps at SS and FF | make check_clock on the final database of signoff-12 |
 | Hold buffers | under 8% of standard-cell area | 2.09% (5,790 buffers) | make check_cells on the final database of signoff-12 |
 | SLVT share of cells | at most 35% | 2.96% (4,103 of 138,511 cells) | make check_cells on the final database of signoff-12 |
-| Global-route overflow | none | 294 (124 on M6, 109 on M4, 57 on M2), which the detailed router resolves; 289 on release 1.3 | 2026-12-27-grt-19; 2026-12-26-grt-17 |
+| Global-route overflow | none | 1,241 on the tip (591 on M6, 394 on M4, 239 on M2), 60 router violations after five passes; 294 on release 1.4 (124 on M6, 109 on M4, 57 on M2), which the detailed router resolved; 289 on release 1.3 | 2026-12-27-grt-21, -route-18; -grt-19; 2026-12-26-grt-17 |
 
 ## Using it
 
