@@ -179,7 +179,7 @@ A close checker trails the labeling position by two beats. A root whose latest p
 
 Row 255 has no row below, so a second check closes a root whose latest pixel is at beat p of row 255 when the labeling position reaches beat p + 5 of that row. The droplet holds at most 16 pixels, so its pixels in row 254 lie at most 15 columns right of its latest pixel, and a later segment of row 255 can join it only through those pixels or through its own left pixel, which it does within 4 beats. After the last beat the checker makes a pass of 5 cycles on its own counter, which overlaps row 0 of a following frame. The first check takes beats 62 and 63 of row 254 in its first two cycles, and the second check takes beats 59 to 63 of row 255. The closes of row 255 thus fall due in column order, as inside a frame, which the direct count-map writes of the close lanes rely on. The first check compares the row parity and the beat of each root's latest pixel, and the pass ends while row 0 of a following frame is at its fifth beat. The second check matches row 255 only, so the pass never matches a label of the next frame.
 
-A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, once every close that the previous sweep marked has been picked. Marked closes are picked ahead of the others. When a sweep finds a marked close still waiting, the queue keeps no reserve for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats, and in the testbench's dense frames no close waits more than 190 cycles. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
+A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, once every close that the previous sweep marked has been picked. Each bank picks the closes of droplets of an earlier frame first, then marked closes, then the others. When the queue allows only one close, it goes to the bank whose pick is of the earlier frame or marked, and to bank 0 when both are alike. A close of the frame before therefore never waits behind the closes of a dense frame that follows back to back. When a sweep finds a marked close still waiting, the queue keeps no reserve for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats, and in the testbench's dense frames no close waits more than 190 cycles. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above).
 
 Photon count and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
