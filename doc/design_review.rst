@@ -46,12 +46,12 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - In RVT, the forwarding select, a three-operand saturating add and the write mux of the label-table loop reach about 1,370 ps against the 1,000 ps of the hand-off sheet.
      - Serious
      - Forwarding selects are computed at issue, a cycle ahead, and the loop holds one mux and the combine (add, compare and select) between the macro's read and the write register. Placement and both repair stages hold every path into result_data to a 1,000 ps max delay, so that repair sizes the loop and gives it low-Vt cells.
-     - Clock tree 2026-12-24-cts-2 (runs/, placement parasitics at SS): the macro read to u_label.u_table.stage_data takes 388 ps from the read clock, and the combine stage from stage_after to result_data takes 1,090 ps from clock to data, over the 1,000 ps budget, while the 1,250 ps cycle is met by 79.9 ps. On the frozen RTL's global route (2026-12-24-grt-7) the same stage takes 1,379 ps and is the worst path (-208.0 ps). ``make check_loop`` gives 1,168.9 and 1,180.5 ps for banks 0 and 1 on the tip's placement (place-18) and 1,136.4 and 1,160.6 ps on its routed extraction (route-15), and 1,090.1 and 1,122.5 ps on the final database of release 1.2 (signoff-10, both run 2026-12-26-loop-1), and 1,136.3 and 1,160.6 ps on that of release 1.3 (signoff-11). With the budget in the flow the stage takes 952.8 and 953.2 ps after placement (loop-2) 940.2 and 929.9 ps after the tree (loop-3) and 903.4 and 889.5 ps on the routed database before the eco stage (route-16). The final database of release 1.4 meets it with 901.1 and 906.3 ps (signoff-12), so the item is closed.
+     - Clock tree 2026-12-24-cts-2 (runs/, placement parasitics at SS): the macro read to u_label.u_table.stage_data takes 388 ps from the read clock, and the combine stage from stage_after to result_data takes 1,090 ps from clock to data, over the 1,000 ps budget, while the 1,250 ps cycle is met by 79.9 ps. On the frozen RTL's global route (2026-12-24-grt-7) the same stage takes 1,379 ps and is the worst path (-208.0 ps). ``make check_loop`` gives 1,168.9 and 1,180.5 ps for banks 0 and 1 on the tip's placement (place-18) and 1,136.4 and 1,160.6 ps on its routed extraction (route-15), and 1,090.1 and 1,122.5 ps on the final database of release 1.2 (signoff-10, both run 2026-12-26-loop-1), and 1,136.3 and 1,160.6 ps on that of release 1.3 (signoff-11). With the budget in the flow the stage takes 952.8 and 953.2 ps after placement (loop-2) 940.2 and 929.9 ps after the tree (loop-3) and 903.4 and 889.5 ps on the routed database before the eco stage (route-16). The final database of release 1.4 meets it with 901.1 and 906.3 ps (signoff-12), so the item is closed. The final database of release 1.5 gives 840.6 and 876.1 ps (signoff-13).
    * - R8
      - The skew schedule named eight macro clock pins where there are twelve, and a 60 ps offset built from buffers is about 28 ps at FF, so one value cannot hold at both corners.
      - Moderate
      - All twelve pins are listed, each within 20 ps of the built offset at SS and FF, and about 75 ps at most when built from buffers.
-     - ``make check_clock``. On placement parasitics with the flow's own tree and tap buffers sized to the offsets (cts-trial-9) every group is within 20 ps at SS and FF. On the routed database of route-7 (sign-off run 2026-12-25-signoff-3), whose taps were sized before that correction, only cmap is within 20 ps. On route-9, routed with the clock guides of a clock-only global route, every group is within 20 ps at SS and FF; on route-8, without them, every group misses. On the final database of signoff-5 (ring pair at 68% of the width) table and lbuf are within 20 ps, cmap misses at SS and ring bank 1 at SS and FF. The listed values come from an earlier placement. On the final database of release 1.2 (signoff-10) lbuf misses at SS (-63.4 ps against -42 ps) and table at FF (-18.1 ps against -50 ps), and with the paired-tile tree routed (route-14) table misses at SS and FF and cmap at FF. With a feed buffer beside a tree driver for each tap, timed at SS and FF as the check times them, every group is within 8.3 ps at the tree stage (cts-17) and within 15.3 ps on the routed database of route-15. On the final database of release 1.3 every group is within 15.4 ps at SS and FF (signoff-11, cmap the closest at -45.4 ps against -30 ps), and on that of release 1.4 within 13.5 ps (signoff-12, cmap at -43.5 ps).
+     - ``make check_clock``. On placement parasitics with the flow's own tree and tap buffers sized to the offsets (cts-trial-9) every group is within 20 ps at SS and FF. On the routed database of route-7 (sign-off run 2026-12-25-signoff-3), whose taps were sized before that correction, only cmap is within 20 ps. On route-9, routed with the clock guides of a clock-only global route, every group is within 20 ps at SS and FF; on route-8, without them, every group misses. On the final database of signoff-5 (ring pair at 68% of the width) table and lbuf are within 20 ps, cmap misses at SS and ring bank 1 at SS and FF. The listed values come from an earlier placement. On the final database of release 1.2 (signoff-10) lbuf misses at SS (-63.4 ps against -42 ps) and table at FF (-18.1 ps against -50 ps), and with the paired-tile tree routed (route-14) table misses at SS and FF and cmap at FF. With a feed buffer beside a tree driver for each tap, timed at SS and FF as the check times them, every group is within 8.3 ps at the tree stage (cts-17) and within 15.3 ps on the routed database of route-15. On the final database of release 1.3 every group is within 15.4 ps at SS and FF (signoff-11, cmap the closest at -45.4 ps against -30 ps), and on that of release 1.4 within 13.5 ps (signoff-12, cmap at -43.5 ps), and on that of release 1.5 within 13.0 ps (signoff-13, table at -63.0 ps).
    * - R9
      - The first cell-area estimate of 5,700 um2 was below the flip-flops alone (about 4,000 um2 as scan flip-flops).
      - Moderate
@@ -61,7 +61,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - Stock RVT clock trees of this size reach about 480 ps of insertion delay against 350 ps.
      - Moderate
      - The flow builds its own trees in SLVT, every register the same number of cells below the root and a clock gate in place of one buffer (flow/clock_tree.tcl).
-     - ``make check_clock``: 356.3 ps at SS, 286.6 ps at TT, 250.7 ps at FF on placement parasitics (cts-5), and 512.2, 436.7 and 397.8 ps on the routed database of route-7 (sign-off run 2026-12-25-signoff-3), against 599.1, 478.4 and 412.0 ps with the builder's tree (route-6). Routing added about 150 ps at the latest register, because the global router's congestion iterations sent the branches that cross the labeler on detours that the detailed router followed (run clock-route-1). With the clock nets' guides taken from a clock-only global route (flow/clock_guides.tcl) route-9 gave 408.8, 339.9 and 304.7 ps and 107.3 ps of skew at SS, against 681.1 ps and 318.6 ps on route-8 of the same placement without them. On the final database of signoff-5 the figures are 417.4, 343.8 and 307.2 ps and 142.7 ps of skew at SS, set by one upper branch of the tree that runs 106 um to the engines; a tree whose upper level is cut into four tiles of equal size reached 342.7 ps and 65.6 ps of spread at SS on placement parasitics (cts-trial-11), not yet routed. On the final database of release 1.2 (signoff-10, the tiled tree on the synthesis of 4f2c960) the figures are 396.6 ps at SS, passing at TT and FF, with 105.7 ps of skew at SS, because the four tiles lay in one row and two SRAM taps loaded the top net. A tree whose tiles are fed in pairs reached 356.9 ps and 54.3 ps of skew at SS on placement parasitics (cts-12), and 387.8 ps with 66.2 ps of skew once routed (route-14). With a feed buffer for each SRAM tap, leaf groups cut at macro edges and the trunk on M6 and M7, the tree stage gives 329.0 ps and 36.8 ps of skew at SS (cts-17), and the final database of release 1.3 333.3 ps at SS (mean 300.9 ps), 261.9 ps at TT and 225.7 ps at FF, with 51.7, 42.3 and 39.1 ps of skew (signoff-11, every clock item passing), and the final database of release 1.4 338.5, 266.8 and 230.3 ps with 58.1, 46.4 and 42.8 ps of skew (signoff-12, every clock item passing).
+     - ``make check_clock``: 356.3 ps at SS, 286.6 ps at TT, 250.7 ps at FF on placement parasitics (cts-5), and 512.2, 436.7 and 397.8 ps on the routed database of route-7 (sign-off run 2026-12-25-signoff-3), against 599.1, 478.4 and 412.0 ps with the builder's tree (route-6). Routing added about 150 ps at the latest register, because the global router's congestion iterations sent the branches that cross the labeler on detours that the detailed router followed (run clock-route-1). With the clock nets' guides taken from a clock-only global route (flow/clock_guides.tcl) route-9 gave 408.8, 339.9 and 304.7 ps and 107.3 ps of skew at SS, against 681.1 ps and 318.6 ps on route-8 of the same placement without them. On the final database of signoff-5 the figures are 417.4, 343.8 and 307.2 ps and 142.7 ps of skew at SS, set by one upper branch of the tree that runs 106 um to the engines; a tree whose upper level is cut into four tiles of equal size reached 342.7 ps and 65.6 ps of spread at SS on placement parasitics (cts-trial-11), not yet routed. On the final database of release 1.2 (signoff-10, the tiled tree on the synthesis of 4f2c960) the figures are 396.6 ps at SS, passing at TT and FF, with 105.7 ps of skew at SS, because the four tiles lay in one row and two SRAM taps loaded the top net. A tree whose tiles are fed in pairs reached 356.9 ps and 54.3 ps of skew at SS on placement parasitics (cts-12), and 387.8 ps with 66.2 ps of skew once routed (route-14). With a feed buffer for each SRAM tap, leaf groups cut at macro edges and the trunk on M6 and M7, the tree stage gives 329.0 ps and 36.8 ps of skew at SS (cts-17), and the final database of release 1.3 333.3 ps at SS (mean 300.9 ps), 261.9 ps at TT and 225.7 ps at FF, with 51.7, 42.3 and 39.1 ps of skew (signoff-11, every clock item passing), and the final database of release 1.4 338.5, 266.8 and 230.3 ps with 58.1, 46.4 and 42.8 ps of skew (signoff-12, every clock item passing), and that of release 1.5 338.3, 271.3 and 237.9 ps with 57.6, 51.1 and 49.5 ps of skew (signoff-13, every clock item passing).
    * - R11
      - A droplet that starts beside one closed for overflow has the closed droplet's pixels in its window. The flood fill takes them, the new droplet's photon lands on the closed droplet's peak and overwrites its count. Such a window can also hold more than 16 pixels.
      - Serious
@@ -111,7 +111,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - The macro grid holds 2% only where M8 straps of both supplies cross near each end of a macro. A fakeregfile whose end pin rows fall about 10.5 um from the nearest stack, which the floorplan does not exclude, drops by hand estimate 13.8 mV on VDD and 14.7 mV on VSS at 6.4 mW with four straps, against 14 mV.
      - Moderate
      - Made. The regular M8 straps start 7.52 um above the south core edge, and the grid script adds a pair of 0.96 um straps inside every macro end that they leave more than 5.4 um of M5 from a stack, three pairs on the present floorplan. Moving the macros cannot help, because they stay flush with the core edges. The specification (Power grid) derives the 5.4 um. The regular straps were later narrowed to 1.3 um at 7.46 um with 1.0 um between the straps of each M8 and M9 pair, for the DRC deck's M8.S.8 and M9.S.8 rules, because a pair of 1.6 um straps 1.0 um apart overlaps an M6 strap of the other supply at every offset that serves the macro ends (run grid-2).
-     - ``make check_floorplan``, items supply/MACRO/NET. On the placed database of release 1.3 (place-18) all 16 fail, at 5.74 to 9.47 um (run supply-1). With the change all 16 pass, at 4.69 to 5.34 um (runs supply-2 and supply-3). An estimate on the placed database gives a worst drop of 0.85% and 0.89% against 1.08% and 1.43% with the old grid (supply-4). With the 1.3 um straps all 16 pass at 4.64 to 5.26 um and the spacing items at 1.0 um (grid-3), and the estimate on the tip's placement gives 1.06% and 1.07% against 1.06% and 1.06% (grid-4). Sign-off's ir check on the routed database of release 1.4, which has both changes, gives 0.62% on VDD and 0.65% on VSS against 1.03% and 1.37% on release 1.3 (signoff-12, signoff-11), and its DRC deck marks no M8.S.8 or M9.S.8 spacing.
+     - ``make check_floorplan``, items supply/MACRO/NET. On the placed database of release 1.3 (place-18) all 16 fail, at 5.74 to 9.47 um (run supply-1). With the change all 16 pass, at 4.69 to 5.34 um (runs supply-2 and supply-3). An estimate on the placed database gives a worst drop of 0.85% and 0.89% against 1.08% and 1.43% with the old grid (supply-4). With the 1.3 um straps all 16 pass at 4.64 to 5.26 um and the spacing items at 1.0 um (grid-3), and the estimate on the tip's placement gives 1.06% and 1.07% against 1.06% and 1.06% (grid-4). Sign-off's ir check on the routed database of release 1.4, which has both changes, gives 0.62% on VDD and 0.65% on VSS against 1.03% and 1.37% on release 1.3 (signoff-12, signoff-11), and its DRC deck marks no M8.S.8 or M9.S.8 spacing. On release 1.5 the same check gives 0.62% and 0.65% again (signoff-13).
    * - R21
      - ENGINES changed after the outline had been fixed from a synthesis of 4 engines, and the specification gives no floorplan section in which the outline, the utilization at 3 engines and the run that measured them could be checked.
      - Moderate

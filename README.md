@@ -4,9 +4,9 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-Release 1.4 (7a87444) is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-12), on the routed, filled GDS of route-17 and eco-14, built by `make signoff` in a clean clone of 3160840 with an empty build folder, from the RTL frozen at ec658dc. Setup at SS is +22.2 ps and the closest hold is +4.5 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.3 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass, and every own check passes on its database. The figures of the table below are those of release 1.4 unless a row names a later run.
+Release 1.5 is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-13), on the routed, filled GDS of route-18 and eco-15, from the RTL frozen at 7df92b2. Setup at SS is +5.3 ps and the closest hold is +4.0 ps at FF in shift. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.8 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass, and every own check passes on its database. The figures of the table below are those of release 1.5 unless a row names another run.
 
-The tip is not signed off. Its RTL, frozen again at 7df92b2, mends faults of function found on release 1.4, each with a testbench check that fails on the RTL of release 1.4 and passes on the tip (runs/runs.rst, Function repairs):
+Release 1.5 mends faults of function found on release 1.4, each with a testbench check that fails on the RTL of release 1.4 and passes on release 1.5 (runs/runs.rst, Function repairs):
 
 - An engine compares the whole 5-bit box column with the box width, so a neighbour's hit at box column 16 to 19 is no longer placed on.
 - An engine takes a job only while at most 8 photons are ahead of it, counting the job in its load slot, so a second long job goes to an idle engine instead of waiting to be cut.
@@ -16,46 +16,46 @@ The tip is not signed off. Its RTL, frozen again at 7df92b2, mends faults of fun
 - The count-map buffer admits lane writes by word, so vertical one-photon droplets of 4 rows on every even column no longer drop writes.
 - OVERFLOW_CLOSES (0x48) counts droplets closed for overflow, and PARAMS gives version 2.
 
-The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The tip's RTL is laid out by a rebuild in a clean clone of 7df92b2 (`make signoff LATE_THREADS=8`), whose stages are recorded in runs/runs.rst as they finish: 137,516 synthesized cells, 55.46% of the fixed outline at the floorplan, -23.6 ps of setup at SS after placement with ideal clocks (place-22), -0.6 ps after the tree (cts-21), +8.8 ps after repair on global-route parasitics (repair-13), and 60 router violations after five passes of detailed routing (route-18, runs/route-18.png). The label-table loop is at 959.0 and 907.1 ps after placement, and the floorplan check passes 79 of 79 items. A global route of the placement overflows 570 times, all over the labeler west of x = 80 um, against 277 for the RTL before the close scanner's order by frame and 294 after the tree on release 1.4 (grt-19), After the tree, global route overflows 1,241 times (grt-21), and the detailed router brings them down to 60 markers over the labeler (50,687, 8,338, 7,344, 476 and 60 after its passes), against 7 in route-17 of release 1.4. The eco stage, which routes up to 20 more passes, the views and the sign-off run of this rebuild had not finished when this was written. The bench passes its twelve runs on the tip, with the merge_rate frame and the fold frame in the singles run and rated frames before dense ones in the exhaust run, the four-state check passes on the tip's RTL (1,397 core and 171 reg cycles), and CI on a clean clone of 6c9ef3f passes every step, with the mutants at 30 of 30 and 17 of 20.
+The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it. The layout of release 1.5 was built in a clean clone of 7df92b2 with an empty build folder by `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record`, from synthesis to detailed routing (137,516 synthesized cells, place-22, cts-21, grt-21, repair-13, route-18). That make's eco stage was stopped with the session. In the same clone, brought to ab3a19a, whose later commits change no input of a stage, a new make of the same target ran the eco stage again from route-18 (eco-15), and a make with the same flags, every stage up to eco being up to date, built the finish, the GDS, the views, the sign-off run and the own checks (signoff-13; runs/runs.rst, Rebuild of the frozen RTL). The denser labeler overflows global route 1,241 times (grt-21, against 294 on release 1.4); the route stage left 60 violations and the eco stage's three rounds routed them to none.
 
-Still open (signoff/pending): global route leaves 1,241 overflows on the tip (grt-21) and 294 on release 1.4 (grt-19), the placed instance count is far above the estimate, mutants survive with written reasons, and CI takes longer than its aim of 20 minutes on a shared machine.
+Still open (signoff/pending): the own four-state check fails on the routed netlist of release 1.5 (cnt_dense and scan_out unknown after reset at gate level, four-state-9; it passes on the RTL, which is what `make signoff` runs it on, and it passed on the netlist of release 1.4), global route still overflows (1,241 on grt-21), the placed instance count is far above the estimate, mutants survive with written reasons, and CI and the bench take longer than their aims on a shared machine.
 
 Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
-The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and the west and east buses have port registers), again at ec658dc for release 1.4, and again at 7df92b2 for the repairs above. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
+The RTL was frozen at 81f0af7 (ENGINES is 3, specification, section Size, and the west and east buses have port registers), again at ec658dc for release 1.4, and again at 7df92b2 for release 1.5. Every later RTL change needs a reason from a report, a review or a failing test, and CI runs coverage.
 
-![routed layout, 2026-12-27-eco-14](runs/route.png)
+![routed layout, 2026-12-28-eco-15](runs/route.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS, 28 checks pass (release 1.4); SIGNOFF PASS on release 1.3 | 2026-12-27-signoff-12; 2026-12-26-signoff-11 |
-| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +22.2 ps at sign-off; -20.7 ps after placement, +0.5 ps after the tree, -89.5 ps on global-route parasitics, +12.0 ps after repair, -13.3 ps on the routed extraction and +22.2 ps after the eco stage; +22.8 ps on release 1.3 | 2026-12-27-place-19, -cts-19, -grt-19, -repair-12, -route-17, -eco-14, -signoff-12; 2026-12-26-signoff-11 |
-| Label-table loop at SS (own) | 1,000 ps from clock to data | 901.1 and 906.3 ps on release 1.4; 952.8 and 953.2 ps after placement; 1,136.3 and 1,160.6 ps on release 1.3 | make check_loop on the final database of signoff-12; 2026-12-27-place-19; signoff-11 |
-| Hold, func and shift, SS to FF | met | passes in both modes at every corner; closest +4.5 ps at FF (a scan input in the label graph), +17.1 ps at SS | 2026-12-27-signoff-12 |
-| Slew, port-register skew, clock slew | sign-off limits | no pin over 0.32 ns (worst 0.311 ns); port skew 16.9 ps at SS against 62.5; clock slew 36.7 ps against 60 | 2026-12-27-signoff-12 |
-| Static IR drop | 2% | passes (0.62% on VDD and 0.65% on VSS, both at the label-buffer macro); 1.03% and 1.37% on release 1.3 | 2026-12-27-signoff-12; 2026-12-26-signoff-11 |
-| Detailed routing, DRC, LVS | clean | on the tip 60 router violations after five passes (route-18), its eco stage not finished; on release 1.4 7 router violations after five passes, none after the eco stage; DRC passes (49,889 markers, all in 16 rules that stock blocks break too, none in M8.S.8 or M9.S.8); LVS passes | 2026-12-27-route-18; -route-17, -eco-14, -signoff-12 |
-| Power | sign-off's workload | passes (5 of 5 items, 71.3 mW) | 2026-12-27-signoff-12 |
-| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-27-signoff-12 |
-| Final netlist against the RTL | pass | passes (7 of 7 items; 2 of 20,343 register next states rest on 64 random runs of 20,000 cycles) | 2026-12-27-signoff-12 |
-| Testbench | every run passes | 12 of 12 runs (17 of 17 items) on the tip, the merge_rate and fold frames in the singles run, 1,296 us simulated (53.8 s on a loaded machine, about 34 s unloaded); 12 of 12 on release 1.4, with the merge_rate frame run apart | CI on a clean clone of 6c9ef3f; 2026-12-27-signoff-12 |
-| Coverage | 90% of lines and branches | 99.33% of lines, 98.87% of branches | 2026-12-27-signoff-12; CI on a clean clone of 8cae6a1 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 100%, 80.0% (4 survivors listed) | 2026-12-27-signoff-12; 2026-12-25-mutants-1 |
-| CI | about 20 minutes | 1,646 s on a clean clone of 8cae6a1 and 1,762 s on 3160840, beside the rebuild of release 1.4; 1,089 s to 1,526 s on earlier commits | clean clones with an empty HOME, with other runs on the machine |
-| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,333 clocks | make scan_shift on the final database of signoff-12 |
-| Four-state check (own) | no unknown control output after reset | passes on the RTL and on the routed netlist of release 1.4 (1,397 core and 171 reg cycles, 440 count beats), as on every netlist of the flow before | make four_state; 2026-12-27-four-state-8; 2026-12-26-four-state-3, -5, -7 |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS, 28 checks pass (release 1.5); SIGNOFF PASS on release 1.4 | 2026-12-28-signoff-13; 2026-12-27-signoff-12 |
+| core_clk at SS, 0.63 V, 100 C | 1.25 ns | +5.3 ps at sign-off; -23.6 ps after placement, -0.6 ps after the tree, -146.0 ps on global-route parasitics, +8.8 ps after repair, -20.4 ps on the routed extraction and +5.3 ps after the eco stage; +22.2 ps on release 1.4 | 2026-12-27-place-22, -cts-21, -grt-21, -repair-13, -route-18; 2026-12-28-eco-15, -signoff-13; 2026-12-27-signoff-12 |
+| Label-table loop at SS (own) | 1,000 ps from clock to data | 840.6 and 876.1 ps on release 1.5; 959.0 and 907.1 ps after placement; 901.1 and 906.3 ps on release 1.4 | make check_loop on the final database of signoff-13; 2026-12-27-place-22; -signoff-12 |
+| Hold, func and shift, SS to FF | met | passes in both modes at every corner; closest +4.0 ps at FF in shift (scan_in[15] to a label-queue entry), +5.0 ps at FF in func, +19.7 ps at SS | 2026-12-28-signoff-13 |
+| Slew, port-register skew, clock slew | sign-off limits | no pin over 0.32 ns (worst 0.302 ns); port skew 14.2 ps at SS against 62.5; clock slew 39.7 ps against 60 | 2026-12-28-signoff-13 |
+| Static IR drop | 2% | passes (0.62% on VDD and 0.65% on VSS, both at the label-buffer macro); the same on release 1.4 | 2026-12-28-signoff-13; 2026-12-27-signoff-12 |
+| Detailed routing, DRC, LVS | clean | 60 router violations after five passes of the route stage, none after the eco stage's three rounds; routing passes (0 of 143,962 nets open, no short); DRC passes (54,611 markers, all in 16 rules that stock blocks break too); LVS passes | 2026-12-27-route-18; 2026-12-28-eco-15, -signoff-13 |
+| Power | sign-off's workload | passes (5 of 5 items, 71.8 mW at TT) | 2026-12-28-signoff-13 |
+| Equivalence to the synthesized netlist; gate-level simulation | pass | equiv 6 of 6; gatesim 24 of 24 | 2026-12-28-signoff-13 |
+| Final netlist against the RTL | pass | passes (7 of 7 items; 2 of 20,800 register next states rest on 64 random runs of 20,000 cycles) | 2026-12-28-signoff-13 |
+| Testbench | every run passes | 12 of 12 runs (17 of 17 items), 1,296 us simulated; the runs took 48 s in all in the sign-off run and 60 s in a bench run beside the eco stage, over the 40 s that the bench is held to | 2026-12-28-signoff-13; signoff run --only bench on ab3a19a |
+| Coverage | 90% of lines and branches | 99.33% of lines, 98.65% of branches | 2026-12-28-signoff-13 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 100% (2 more proved equivalent), 85.0% (3 survivors listed) | 2026-12-28-signoff-13 |
+| CI | about 20 minutes | 1,412 s at the landing of ab3a19a; 1,779 s on a clean clone of 6c9ef3f and 1,246 s on ea0f594, beside the rebuild; 1,089 s to 1,762 s on earlier commits | CI at landing; clean clones with an empty HOME, with other runs on the machine |
+| Scan shift (own) | every chain shifts end to end | 16 of 16 chains, 1,361 clocks | make scan_shift on the final database of signoff-13 |
+| Four-state check (own) | no unknown control output after reset | passes on the RTL (1,397 core and 171 reg cycles, 440 count beats) in the make of signoff-13; FAILS on the routed netlist of release 1.5: scan_out unknown from 785 ns and cnt_dense unknown in count beats from 1,204 ns, 1,215 unknown samples (listed miss, signoff/pending four_state_netlist); passed on the routed netlist of release 1.4 | make four_state; 2026-12-28-four-state-9; 2026-12-27-four-state-8 |
 | Latency of every count | exactly 512 cycles | 512 on every beat | bench +test=workload |
 | Engine throughput | at least 240 photons per engine per 1,000 cycles | 247.4 (742.2 per 1,000 cycles, 3 engines) | bench +test=workload |
-| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 137,516 on the tip; 133,132 as sign-off counts them on release 1.4 (120,493 without buffers and ties, 20,306 flip-flops), 133,140 in its synthesis log | 2026-12-27-place-22; -signoff-12, -place-19 |
-| Placed instances | about 50,000 (estimate) | 141,150 after placement and 145,364 after the tree on the tip; 134,812 after placement and 143,046 after the eco stage on release 1.4 (138,511 cells counted by sign-off, fill and taps aside) | 2026-12-27-place-22, -cts-21; -place-19, -eco-14, -signoff-12 |
-| Starting utilization and outline | 54%, 2:1, long axis west to east, fixed at RTL freeze; die between 41,762 and 41,764 um2 | core 284.256 x 140.400 um, die 288.576 x 144.720 um (41,762.7 um2), fixed in the flow; 54.03% on release 1.4 and 55.46% on the tip at the floorplan; floorplan check 69 of 69 on release 1.4, 79 of 79 on the tip (with the outline and macro corner items) | make check_floorplan in the make of signoff-12; in the rebuild of place-22 |
-| Scan | 16 balanced chains, placement order | 16 chains of 1,268 or 1,269 flip-flops (20,292) | make check_floorplan in the make of signoff-12 |
-| core_clk insertion delay | at most 350 ps | 338.5 ps at SS (mean 303.2 ps), 266.8 ps at TT, 230.3 ps at FF; 333.3 ps at SS on release 1.3 | make check_clock on the final database of signoff-12; -signoff-11 |
-| Skew outside the schedule | at most 80 ps | 58.1 ps at SS, 46.4 ps at TT, 42.8 ps at FF | make check_clock on the final database of signoff-12 |
-| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; built at SS table -58.3, lbuf -45.0, cmap -43.5, ring -27.8 ps, every group within 13.5 ps at SS and FF | make check_clock on the final database of signoff-12 |
-| Hold buffers | under 8% of standard-cell area | 2.09% (5,790 buffers) | make check_cells on the final database of signoff-12 |
-| SLVT share of cells | at most 35% | 2.96% (4,103 of 138,511 cells) | make check_cells on the final database of signoff-12 |
-| Global-route overflow | none | 1,241 on the tip (591 on M6, 394 on M4, 239 on M2), 60 router violations after five passes; 294 on release 1.4 (124 on M6, 109 on M4, 57 on M2), which the detailed router resolved; 289 on release 1.3 | 2026-12-27-grt-21, -route-18; -grt-19; 2026-12-26-grt-17 |
+| Synthesized cells | at most 150,000 (1.5 times the planned 100,000 held by the limits) | 137,508 as sign-off counts them (124,567 without buffers and ties, 20,763 registers), 137,516 in the synthesis log; 133,132 on release 1.4 | 2026-12-28-signoff-13, 2026-12-27-place-22; -signoff-12 |
+| Placed instances | about 50,000 (estimate) | 143,318 cells counted by sign-off (fill and taps aside), 147,853 instances after the eco stage, 141,150 after placement; 138,511 counted by sign-off on release 1.4 | 2026-12-28-signoff-13, -eco-15; 2026-12-27-place-22; -signoff-12 |
+| Starting utilization and outline | 54%, 2:1, long axis west to east, fixed at RTL freeze; die between 41,762 and 41,764 um2 | core 284.256 x 140.400 um, die 288.576 x 144.720 um (41,762.7 um2), fixed in the flow; 55.46% at the floorplan, 56.04% of the core on the final database; floorplan check 79 of 79 | make check_floorplan in the make of signoff-13; in the rebuild of place-22 |
+| Scan | 16 balanced chains, placement order | 16 chains of 1,296 or 1,297 flip-flops (20,749) | make check_floorplan in the make of signoff-13 |
+| core_clk insertion delay | at most 350 ps | 338.3 ps at SS (mean 304.6 ps), 271.3 ps at TT, 237.9 ps at FF; 338.5 ps at SS on release 1.4 | make check_clock on the final database of signoff-13; -signoff-12 |
+| Skew outside the schedule | at most 80 ps | 57.6 ps at SS, 51.1 ps at TT, 49.5 ps at FF | make check_clock on the final database of signoff-13 |
+| Scheduled SRAM clock offsets | at most 150 ps, built within 20 ps at SS and FF | table -50, lbuf -42, cmap -30, ring -20 ps listed; built at SS table -63.0, lbuf -43.4, cmap -42.8, ring -26.5 ps, every group within 13.0 ps at SS and FF | make check_clock on the final database of signoff-13 |
+| Hold buffers | under 8% of standard-cell area | 1.60% (4,571 buffers) | make check_cells on the final database of signoff-13 |
+| SLVT share of cells | at most 35% | 4.16% (5,966 of 143,318 cells) | make check_cells on the final database of signoff-13 |
+| Global-route overflow | none | 1,241 (591 on M6, 394 on M4, 239 on M2), which the detailed router and the eco stage resolved (0 violations at sign-off); 294 on release 1.4 | 2026-12-27-grt-21, -route-18; 2026-12-28-eco-15, -signoff-13; 2026-12-27-grt-19 |
 
 ## Using it
 
