@@ -69,7 +69,7 @@ It runs the reference model's tests, `signoff run signoff/madtom_dpa.toml --only
 
 ## Release
 
-Release 1.4 is commit 7a87444, which records sign-off run 2026-12-27-signoff-12. Its flow and RTL are those of 3160840, on which the run was made: `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, every stage from synthesis to the views built in that make. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, run in the same clone afterwards, also gives SIGNOFF PASS, with 29 checks passing, the record check among them (runs/excerpts/signoff-12_release.txt). The hand-off views of `make views` at that commit are built from the database of route-17 and eco-14, and the measured tables of doc/integration.rst are generated from the same run. The tip is not a release: its RTL and outline differ from those of release 1.4, and its layout has not yet been signed off. runs/patches/frame-13_side_reads.patch is a change to the RTL of 3160840 and applies at that commit; the tip's RTL holds its side reads in another form, and the patch stays only as the record of runs frame-10 to frame-21, outside the build and CI. Release 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
+Release 1.5 is commit 86716b1, which records sign-off run 2026-12-28-signoff-13. Its RTL and flow are those of 7df92b2; the commits from there to ab3a19a, on which the last make ran, change no input of a stage. The layout was built in a clean clone of 7df92b2 with an empty build folder by `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record`, from synthesis to detailed routing, and, after that make's eco stage was stopped with the session, in the same clone brought to ab3a19a: a make of the same target ran the eco stage from route-18, and `make signoff LATE_THREADS=8 SIGNOFF_FLAGS=--record`, with every stage up to eco up to date by its content stamp, built the finish, the GDS, the views, the sign-off run and the own checks. The verdict is SIGNOFF PASS with 28 checks passing, and every own check of the make passes. `signoff run signoff/madtom_dpa.toml --release`, run in the same clone afterwards, also gives SIGNOFF PASS, with 29 checks passing, the record check among them (runs/excerpts/signoff-13_release.txt). The own four-state check, which the make runs on the RTL, fails on the routed netlist (four-state-9, listed in signoff/pending). The hand-off views of `make views` at that commit are built from the database of route-18 and eco-15, and the measured tables of doc/integration.rst are generated from the same run. runs/patches/frame-13_side_reads.patch is a change to the RTL of 3160840 and applies at that commit; the tip's RTL holds its side reads in another form, and the patch stays only as the record of runs frame-10 to frame-21, outside the build and CI. Release 1.4 (7a87444, signoff-12), 1.3 (54a189e, signoff-11), 1.2 (44d1283, signoff-10), 1.1 (2814fb3, signoff-7) and 1.0 (5b8af06, signoff-6) are superseded.
 
 ## Layout of the repository
 
