@@ -968,6 +968,69 @@ def merge_rate():
     return canvas, f"seed {seed}, 31 rows of 31 rings 8 columns apart, each absorbing a single", check
 
 
+# Sparse rows in which beats merge two or three droplets, every other beat or every beat.
+# Rows 60 and 61: a run of 3 pixels under every other beat from 30 to 60 joins the three
+# singles above it. Rows 100 and 101: the same under every even beat. Rows 140 and 141: two
+# single hits a beat, each joining two singles of the row above, under every other beat from
+# 30 to 60. Rows 180 and 181: the same under every beat from 30 to 60, which chains the
+# singles into droplets that close for overflow.
+def merge_pairs():
+    seed = 3000
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+    joined = []
+
+    def single(row, column, group):
+        canvas.hit(row, column, rng.randint(950, 1050), group)
+
+    for top, beats in ((60, range(30, 61, 2)), (100, range(0, 63, 2))):
+        runs = set(beats)
+        for column in range(0, COLUMNS, 2):
+            beat = column // 4
+            if column % 4 == 0 and beat in runs:
+                owner = ("three", top, beat)
+            elif column % 4 == 2 and beat in runs:
+                owner = ("three", top, beat)
+            elif column % 4 == 0 and beat - 1 in runs:
+                owner = ("three", top, beat - 1)
+            else:
+                owner = ("single", top, column)
+            single(top, column, owner)
+        for beat in beats:
+            for column in range(4 * beat + 1, 4 * beat + 4):
+                canvas.hit(top + 1, column, rng.randint(101, 250), ("three", top, beat))
+            joined.append(("three", top, beat))
+
+    for top, beats in ((140, range(30, 61, 2)), (180, range(30, 61))):
+        chained = beats.step == 1
+        for column in range(1, COLUMNS, 2):
+            touching = [beat for beat in beats if 4 * beat - 1 <= column <= 4 * beat + 3]
+            if chained and touching:
+                owner = ("chain", top)
+            elif touching:
+                owner = ("two", top, touching[0])
+            else:
+                owner = ("single", top, column)
+            single(top, column, owner)
+        for beat in beats:
+            owner = ("chain", top) if chained else ("two", top, beat)
+            for column in (4 * beat, 4 * beat + 2):
+                canvas.hit(top + 1, column, rng.randint(101, 250), owner)
+            if not chained:
+                joined.append(owner)
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        for group in joined:
+            droplet, = groups[group]
+            assert droplet.size == (6 if group[0] == "three" else 5) and not droplet.tainted
+        assert all(len(groups[group]) == 1 for group in groups if group[0] == "single")
+        assert len(groups[("chain", 180)]) > 2
+        assert result.overflow_closes > 2
+
+    return canvas, f"seed {seed}, beats that join two or three singles along sparse rows", check
+
+
 # four hazards in one frame at T = 100
 
 # Rows 0 to 63 hold vertical droplets on every even column, rows 65 to 127 boxes over 5 words
@@ -1196,7 +1259,7 @@ def main():
     builders += [("shapes", shapes), ("singles", singles), ("blocks", blocks),
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
-    builders += [("merge_rate", merge_rate), ("fold", fold), ("hazards", hazards)]
+    builders += [("merge_rate", merge_rate), ("fold", fold), ("merge_pairs", merge_pairs), ("hazards", hazards)]
     builders += [(f"dense_{k}", lambda k=k: dense(k)) for k in range(DENSE_FRAMES)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:

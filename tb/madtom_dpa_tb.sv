@@ -2354,7 +2354,7 @@ module madtom_dpa_tb;
     foreach (names[index])
       steps::load_case(names[index], index);
     case (test)
-      "singles": added = '{"merge_rate", "fold"};
+      "singles": added = '{"merge_rate", "fold", "merge_pairs"};
       "exhaust": begin
         for (int k = 0; k < DENSE_FRAMES; k++)
           added.push_back($sformatf("dense_%0d", k));
@@ -2404,7 +2404,7 @@ module madtom_dpa_tb;
     case (test)
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
-      "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1});
+      "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1, ADDED_SLOT + 2});
       "blocks":      steps::run_frames(4);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
