@@ -37,6 +37,7 @@ module dpa_label
   logic        segment_left;
   logic [1:0]  segment_last;
   logic [48:0] segment_record [2];
+  logic [48:0] beat_record;
 
   dpa_label_segments u_segments (
     .clk                (clk),
@@ -61,7 +62,8 @@ module dpa_label
     .segment_dropped    (segment_dropped),
     .segment_left       (segment_left),
     .segment_last       (segment_last),
-    .segment_record     (segment_record)
+    .segment_record     (segment_record),
+    .beat_record        (beat_record)
   );
 
   // row above
@@ -284,9 +286,9 @@ module dpa_label
   logic [1:0]  close_allow;
   logic [1:0]  close_picks;
   logic        close_urgent;
-  logic        absorb_valid [2];
-  logic [6:0]  absorb_root [2];
-  logic [6:0]  absorb_target [2];
+  logic        move_valid [2];
+  logic [6:0]  move_source [2];
+  logic [6:0]  move_target [2];
   logic        graph_close_valid [2];
   logic [6:0]  graph_close_label [2];
   logic [19:0] graph_close_meta [2];
@@ -326,9 +328,9 @@ module dpa_label
     .label_taint       (label_taint),
     .label_dense       (label_dense),
     .label_closed      (label_closed),
-    .absorb_valid      (absorb_valid),
-    .absorb_root       (absorb_root),
-    .absorb_target     (absorb_target),
+    .move_valid        (move_valid),
+    .move_source       (move_source),
+    .move_target       (move_target),
     .close_picks       (close_picks),
     .close_urgent      (close_urgent),
     .close_valid       (graph_close_valid),
@@ -362,9 +364,10 @@ module dpa_label
     .add_fresh     (segment_new),
     .add_label     (target_root),
     .add_record    (segment_record),
-    .move_valid    (absorb_valid),
-    .move_source   (absorb_root),
-    .move_target   (absorb_target),
+    .add_both      (beat_record),
+    .move_valid    (move_valid),
+    .move_source   (move_source),
+    .move_target   (move_target),
     .close_valid   (graph_close_valid),
     .close_label   (graph_close_label),
     .close_meta    (graph_close_meta),

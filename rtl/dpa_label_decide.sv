@@ -208,18 +208,11 @@ module dpa_label_decide (
   assign fits_rest = pixels_rest <= 7'd16 && !(|(alive_rest & old));
   assign fits_both = pixels_both <= 7'd16 && !(|(alive_both & old));
 
-  // operations needed, at most one per segment and one per absorbed droplet
-  logic [2:0] roots;
-  logic [2:0] survivors;
+  // one operation per segment, since the moves of absorbed droplets wait in the graph
   logic [2:0] need;
   logic       admit;
 
-  // a segment whose droplets no other segment touches keeps one root unmoved
-  always_comb begin
-    roots = {2'b00, unique_both[0]} + {2'b00, unique_both[1]} + {2'b00, unique_both[2]} + {2'b00, unique_both[3]} + {2'b00, unique_both[4]};
-    survivors = {2'b00, any1} + {2'b00, |alive[1] && !overlap};
-    need = {2'b00, segment_valid[0]} + {2'b00, segment_valid[1]} + roots - survivors;
-  end
+  assign need = {2'b00, segment_valid[0]} + {2'b00, segment_valid[1]};
 
   // the queue's issues of this cycle arrive late, so each count is tested apart
   assign admit = beat_valid && ({2'b00, need} <= room

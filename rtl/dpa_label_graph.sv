@@ -42,9 +42,9 @@ module dpa_label_graph
   output logic        label_dense [LABELS],
   output logic        label_closed [LABELS],
 
-  output logic        absorb_valid [2],
-  output logic [6:0]  absorb_root [2],
-  output logic [6:0]  absorb_target [2],
+  output logic        move_valid [2],
+  output logic [6:0]  move_source [2],
+  output logic [6:0]  move_target [2],
 
   output logic [1:0]  close_picks,
   output logic        close_urgent,
@@ -145,6 +145,9 @@ module dpa_label_graph
 
   logic [4:0] absorb_first;
   logic [4:0] absorb_second;
+  logic       absorb_valid [2];
+  logic [6:0] absorb_root [2];
+  logic [6:0] absorb_target [2];
 
   always_comb begin
     absorb_first = first_of(decided_move_from);
@@ -493,7 +496,7 @@ module dpa_label_graph
 
   always_comb begin
     marked_left = marked_any[0] || marked_any[1];
-    marked_next = (sweep && !marked_left) ? pending_next : marked & pending_next;
+    marked_next = (sweep && !marked_left) ? pending_next & ~merged_next : marked & pending_next;
   end
 
   always_ff @(posedge clk) begin
@@ -532,12 +535,13 @@ module dpa_label_graph
   logic        pick [2];
   logic [5:0]  picked [2];
   logic [LABELS-1:0] dispatched;
-  logic [LABELS-1:0] node_due;
+  logic [1:0]  scan_allow;
+  logic [1:0]  scan_picks;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 64; j++) begin
-        pending_set[p][j] = pending[2*j + p];
+        pending_set[p][j] = pending[2*j + p] && !merged[2*j + p];
         marked_set[p][j] = marked[2*j + p];
         stale_set[p][j] = stale[2*j + p];
       end
@@ -552,41 +556,32 @@ module dpa_label_graph
       rank[p] = {stale_any[p], marked_any[p]};
     end
     second_first = pending_any[1] && rank[1] > rank[0];
-    pick[0] = pending_any[0] && (close_allow == 2'd2 || (close_allow == 2'd1 && !second_first));
-    pick[1] = pending_any[1] && close_allow > (pick[0] ? 2'd1 : 2'd0);
+    pick[0] = pending_any[0] && (scan_allow == 2'd2 || (scan_allow == 2'd1 && !second_first));
+    pick[1] = pending_any[1] && scan_allow > (pick[0] ? 2'd1 : 2'd0);
     // the count of picks does not depend on which bank goes first, which keeps the
     // bank order off the queue's room and the beat's admission
-    if (close_allow == 2'd0 || (!pending_any[0] && !pending_any[1]))
-      close_picks = 2'd0;
-    else if (close_allow == 2'd2 && pending_any[0] && pending_any[1])
-      close_picks = 2'd2;
+    if (scan_allow == 2'd0 || (!pending_any[0] && !pending_any[1]))
+      scan_picks = 2'd0;
+    else if (scan_allow == 2'd2 && pending_any[0] && pending_any[1])
+      scan_picks = 2'd2;
     else
-      close_picks = 2'd1;
+      scan_picks = 2'd1;
     for (int i = 0; i < LABELS; i++)
       dispatched[i] = pick[i % 2] && pending_one[i % 2][i / 2];
   end
 
-  // Whether closes wait in the next cycle. The sets without the pick are formed from
-  // registers, so that the pick selects between them in the last gate.
-  logic [LABELS-1:0] arriving;
-
+  // whether closes can be picked in the next cycle
   always_comb begin
-    for (int i = 0; i < LABELS; i++)
-      arriving[i] = (shut[i] || node_due[i]) && !fresh[i];
     for (int p = 0; p < 2; p++) begin
-      logic waiting_after;
       logic waiting_now;
       logic marked_after;
       logic marked_now;
-      logic coming_now;
-      waiting_after = (pending_set[p] & ~pending_one[p]) != 64'd0;
-      waiting_now = pending_any[p];
+      waiting_now = 1'b0;
+      for (int j = 0; j < 64; j++)
+        waiting_now = waiting_now | (pending_next[2*j + p] && !merged_next[2*j + p]);
       marked_after = (marked_set[p] & ~pending_one[p]) != 64'd0;
       marked_now = marked_any[p];
-      coming_now = 1'b0;
-      for (int j = 0; j < 64; j++)
-        coming_now = coming_now | arriving[2*j + p];
-      pending_any_next[p] = !decided_rst && ((pick[p] ? waiting_after : waiting_now) || coming_now);
+      pending_any_next[p] = !decided_rst && waiting_now;
       marked_any_next[p] = pick[p] ? marked_after : marked_now;
     end
   end
@@ -594,7 +589,7 @@ module dpa_label_graph
   // a close is stale while its droplet belongs to a frame before the one being labeled
   always_comb begin
     for (int i = 0; i < LABELS; i++)
-      stale_next[i] = pending_next[i] && tag[i] != stamp_frame;
+      stale_next[i] = pending_next[i] && !merged_next[i] && tag[i] != stamp_frame;
     for (int p = 0; p < 2; p++) begin
       stale_any_next[p] = 1'b0;
       for (int j = 0; j < 64; j++)
@@ -648,6 +643,116 @@ module dpa_label_graph
       pending_any[p] <= pending_any_next[p];
   end
 
+  // Moves of absorbed roots are pushed in the room that closes use, so that a merge
+  // costs its beat no place in the queue. One merged root is gathered at a time, one
+  // member of each bank a cycle, and its close waits until every member has moved.
+  logic [LABELS-1:0] member;
+  logic [LABELS-1:0] moving;
+  logic [LABELS-1:0] merged;
+  logic [LABELS-1:0] merged_next;
+  logic [LABELS-1:0] moved;
+  logic [LABELS-1:0] gathered;
+  logic              gather_valid;
+  logic [6:0]        gather_root;
+  logic [63:0]       gather_set [2];
+  logic [63:0]       gather_one [2];
+  logic              gather_any [2];
+  logic              gather_left [2];
+  logic              gather_done;
+  logic [1:0]        move_allow;
+  logic              move_pick [2];
+  logic [1:0]        move_count;
+  logic [1:0]        closes_offered;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int j = 0; j < 64; j++)
+        gather_set[p][j] = gather_valid && moving[2*j + p] && parent[2*j + p] == gather_root;
+      gather_one[p] = gather_set[p] & ~below(gather_set[p]);
+      gather_any[p] = gather_set[p] != 64'd0;
+    end
+  end
+
+  // moves go first, unless a marked close is overdue
+  always_comb begin
+    closes_offered = 2'(pending_any[0]) + 2'(pending_any[1]);
+    if (close_urgent)
+      move_allow = close_allow > closes_offered ? close_allow - closes_offered : 2'd0;
+    else
+      move_allow = close_allow;
+    move_pick[0] = gather_any[0] && move_allow != 2'd0;
+    move_pick[1] = gather_any[1] && move_allow > (move_pick[0] ? 2'd1 : 2'd0);
+    move_count = 2'(move_pick[0]) + 2'(move_pick[1]);
+    scan_allow = close_urgent ? close_allow : close_allow - move_count;
+    for (int p = 0; p < 2; p++)
+      gather_left[p] = move_pick[p] ? (gather_set[p] & ~gather_one[p]) != 64'd0 : gather_any[p];
+    gather_done = gather_valid && !gather_left[0] && !gather_left[1];
+    for (int i = 0; i < LABELS; i++) begin
+      moved[i] = move_pick[i % 2] && gather_one[i % 2][i / 2];
+      gathered[i] = gather_done && gather_root == 7'(i);
+    end
+  end
+
+  assign close_picks = scan_picks + move_count;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst || decided_rst)
+        move_valid[p] <= 1'b0;
+      else
+        move_valid[p] <= move_pick[p];
+      move_source[p] <= {encode(gather_one[p]), 1'(p)};
+      move_target[p] <= gather_root;
+    end
+  end
+
+  // the next root to gather, closed droplets of an earlier frame first, then closed ones
+  logic [LABELS-1:0] candidate;
+  logic [LABELS-1:0] candidate_closed;
+  logic [LABELS-1:0] candidate_stale;
+  logic [LABELS-1:0] candidate_set;
+  logic [LABELS-1:0] candidate_one;
+  logic              candidate_any;
+  logic [6:0]        candidate_root;
+
+  function automatic logic [LABELS-1:0] below_all(input logic [LABELS-1:0] value);
+    logic [LABELS-1:0] result;
+    result = value << 1;
+    for (int step = 1; step < LABELS; step = step * 2)
+      result = result | (result << step);
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      candidate[i] = merged[i] && !member[i] && !(gather_valid && gather_root == 7'(i));
+      candidate_closed[i] = candidate[i] && closed[i];
+      candidate_stale[i] = candidate_closed[i] && tag[i] != stamp_frame;
+    end
+    if (candidate_stale != '0)
+      candidate_set = candidate_stale;
+    else if (candidate_closed != '0)
+      candidate_set = candidate_closed;
+    else
+      candidate_set = candidate;
+    candidate_one = candidate_set & ~below_all(candidate_set);
+    candidate_any = candidate_set != '0;
+    candidate_root = 7'd0;
+    for (int i = 0; i < LABELS; i++)
+      if (candidate_one[i])
+        candidate_root = candidate_root | 7'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || decided_rst) begin
+      gather_valid <= 1'b0;
+      gather_root <= 7'd0;
+    end else if (!gather_valid || gather_done) begin
+      gather_valid <= candidate_any;
+      gather_root <= candidate_root;
+    end
+  end
+
   // per-label state
   for (genvar i = 0; i < LABELS; i++) begin : g_node
     logic node_written [2];
@@ -670,6 +775,8 @@ module dpa_label_graph
       .shut           (shut[i]),
       .mark           (mark[i]),
       .dispatched     (dispatched[i]),
+      .moved          (moved[i]),
+      .gathered       (gathered[i]),
       .referenced     (referenced[i] || referenced_before[i]),
       .port_count     (decided_port_count),
       .port_first     (decided_port_first),
@@ -688,9 +795,12 @@ module dpa_label_graph
       .closed         (closed[i]),
       .pending        (pending[i]),
       .pending_next   (node_pending_next),
-      .due            (node_due[i]),
       .overflow       (overflow[i]),
       .free           (node_free),
+      .member         (member[i]),
+      .moving         (moving[i]),
+      .merged         (merged[i]),
+      .merged_next    (merged_next[i]),
       .parent         (parent[i]),
       .count          (count[i]),
       .latest_row     (latest_row[i]),

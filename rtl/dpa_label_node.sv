@@ -12,6 +12,8 @@ module dpa_label_node
   input  logic       shut,
   input  logic       mark,
   input  logic       dispatched,
+  input  logic       moved,
+  input  logic       gathered,
   input  logic       referenced,
 
   input  logic [4:0] port_count [2],
@@ -34,9 +36,12 @@ module dpa_label_node
   output logic       closed,
   output logic       pending,
   output logic       pending_next,
-  output logic       due,
   output logic       overflow,
   output logic       free,
+  output logic       member,
+  output logic       moving,
+  output logic       merged,
+  output logic       merged_next,
   output logic [6:0] parent,
   output logic [4:0] count,
   output logic [7:0] latest_row,
@@ -47,22 +52,36 @@ module dpa_label_node
 );
 
   logic       allocated;
-  logic       member;
+  logic       due;
   logic [5:0] latest_beat;
 
   // members move with their root; a fresh label points at itself
   logic       absorb;
   logic [6:0] target;
 
+  logic       absorbing;
+
   always_comb begin
     absorb = 1'b0;
+    absorbing = 1'b0;
     target = absorb_target[0];
     for (int k = 0; k < 2; k++) begin
       if (absorb_valid[k] && parent == absorb_root[k]) begin
         absorb = 1'b1;
         target = absorb_target[k];
       end
+      if (absorb_valid[k] && absorb_target[k] == INDEX)
+        absorbing = 1'b1;
     end
+  end
+
+  // An absorbed root keeps its table entry until its move is pushed, and the root that
+  // absorbed it stays merged, which holds back its close, until no such member is left.
+  assign merged_next = !rst && !fresh && ((merged && !gathered) || absorbing);
+
+  always_ff @(posedge clk) begin
+    moving <= !rst && !fresh && ((moving && !moved) || (absorb && !member && allocated));
+    merged <= merged_next;
   end
 
   // A root closes when the checker passes its latest pixel. The row parity keeps the
@@ -72,11 +91,12 @@ module dpa_label_node
                && ((check_valid && {latest_row[0], latest_beat} == check_position)
                    || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
 
-  // retired once no label buffer word still to be read holds it, and a root also
-  // waits until its close is queued
+  // Retired once no label buffer word still to be read holds it, and a root also waits
+  // until its close is queued. A root that closes because the checker passed its latest
+  // pixel has had every word that holds it read, so it does not wait for the row's release.
   logic retire;
 
-  assign retire = allocated && !referenced && (member || (closed && !pending));
+  assign retire = allocated && ((member && !moving && !referenced) || (closed && !pending && (!overflow || !referenced)));
   assign free = (!allocated || retire) && !written[0] && !written[1];
   assign pending_next = !rst && !fresh && ((pending && !dispatched) || shut || due);
 

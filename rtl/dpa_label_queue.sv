@@ -8,6 +8,7 @@ module dpa_label_queue
   input  logic        add_fresh [2],
   input  logic [6:0]  add_label [2],
   input  logic [48:0] add_record [2],
+  input  logic [48:0] add_both,
   input  logic        move_valid [2],
   input  logic [6:0]  move_source [2],
   input  logic [6:0]  move_target [2],
@@ -56,27 +57,36 @@ module dpa_label_queue
   // operations of the last beat, pushed together with the closes picked meanwhile
   logic             push_valid [SLOTS];
   logic [WIDTH-1:0] push_entry [SLOTS];
+  logic             add_live [2];
   logic [56:0]      add_held [2];
+  logic [48:0]      both_held;
+  logic             add_joined;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int j = 0; j < 2; j++)
-        push_valid[j] <= 1'b0;
+      for (int s = 0; s < 2; s++)
+        add_live[s] <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++)
-        push_valid[s] <= add_valid[s];
+        add_live[s] <= add_valid[s];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++)
       add_held[s] <= {add_fresh[s], add_label[s], add_record[s]};
+    both_held <= add_both;
   end
+
+  // two segments of one beat that join one droplet make a single addition
+  assign add_joined = add_live[0] && add_live[1] && add_held[0][55:49] == add_held[1][55:49];
 
   // moves and closes come from registers of the label graph
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      push_entry[s] = {KIND_ADD, add_held[s][56:49], entry_expand(add_held[s][48:0])};
+    push_valid[0] = add_live[0];
+    push_valid[1] = add_live[1] && !add_joined;
+    push_entry[0] = {KIND_ADD, add_held[0][56:49], entry_expand(add_joined ? both_held : add_held[0][48:0])};
+    push_entry[1] = {KIND_ADD, add_held[1][56:49], entry_expand(add_held[1][48:0])};
     for (int s = 0; s < 2; s++) begin
       push_valid[2 + s] = move_valid[s];
       push_entry[2 + s] = {KIND_MOVE, 1'b0, move_target[s], 57'd0, move_source[s]};
@@ -99,14 +109,15 @@ module dpa_label_queue
   logic [2:0]       issued;
   logic [DEPTH-1:0] slot_at [SLOTS];
 
-  // An addition is folded into the operation pushed last when that one adds to the same
-  // label and cannot issue this cycle, which three queued operations ensure. A root that
-  // takes two segments and a move in two beats then needs two cycles of its bank, not three.
+  // An addition is folded into the last addition pushed when that one adds to the same
+  // label and cannot issue this cycle, which two queued operations ahead of it ensure.
+  // A fresh addition never folds, so a label taken again after its close or move starts
+  // a new chain.
   logic        last_add;
   logic [6:0]  last_label;
   logic [63:0] last_data;
   logic [DEPTH-1:0] last_place;
-  logic [1:0]  last_behind;
+  logic [3:0]  last_behind;
   logic        fold_slot;
   logic        fold;
   logic [63:0] folded;
@@ -115,7 +126,7 @@ module dpa_label_queue
   always_comb begin
     fold_slot = !push_valid[0];
     fold = push_valid[fold_slot] && !push_entry[fold_slot][71] && last_add
-           && push_entry[fold_slot][70:64] == last_label && used >= 5'd3 + {3'd0, last_behind};
+           && push_entry[fold_slot][70:64] == last_label && used >= 5'd3 + {1'b0, last_behind};
     folded = entry_combine(last_data, push_entry[fold_slot][63:0]);
     for (int j = 0; j < SLOTS; j++)
       kept[j] = push_valid[j] && !(fold && j == int'(fold_slot));
@@ -177,26 +188,24 @@ module dpa_label_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       last_add <= 1'b0;
-      last_behind <= 2'd0;
+      last_behind <= 4'd0;
     end else begin
       logic       valid;
-      logic [2:0] behind;
+      logic [4:0] behind;
       valid = last_add;
       behind = {1'b0, last_behind};
       for (int j = 0; j < SLOTS; j++) begin
         if (kept[j]) begin
           if (push_entry[j][73:72] == KIND_ADD) begin
             valid = 1'b1;
-            behind = 3'd0;
-          end else if (push_entry[j][73:72] == KIND_MOVE) begin
-            behind = behind + 3'd1;
+            behind = 5'd0;
           end else begin
-            valid = 1'b0;
+            behind = behind + 5'd1;
           end
         end
       end
-      last_add <= valid && behind <= 3'd2;
-      last_behind <= behind[1:0];
+      last_add <= valid && behind <= 5'd13;
+      last_behind <= behind[3:0];
     end
   end
 
@@ -231,7 +240,7 @@ module dpa_label_queue
     space = 5'd16 - used - {1'b0, pushes};
     unfolded = 6'd16 - {1'b0, used} - {1'b0, offered};
     space_unfolded = unfolded[5] ? 5'd0 : unfolded[4:0];
-    reserve = close_urgent ? 5'd0 : 5'd3;
+    reserve = close_urgent ? 5'd0 : 5'd4;
     if (space_unfolded >= reserve + 5'd2)
       close_allow = 2'd2;
     else if (space_unfolded == reserve + 5'd1)

@@ -25,7 +25,8 @@ module dpa_label_segments
   output logic        segment_dropped [2],
   output logic        segment_left,
   output logic [1:0]  segment_last,
-  output logic [48:0] segment_record [2]
+  output logic [48:0] segment_record [2],
+  output logic [48:0] beat_record
 );
 
   logic [63:0] segment_charge;
@@ -132,6 +133,14 @@ module dpa_label_segments
   logic [1:0]  peak [2];
   logic [1:0]  first [2];
   logic [1:0]  last [2];
+  logic [3:0]  both;
+  logic [15:0] both_masked [4];
+  logic [17:0] both_sum;
+  logic [1:0]  both_low;
+  logic [1:0]  both_high;
+  logic [1:0]  both_peak;
+  logic [1:0]  both_first;
+  logic [1:0]  both_last;
 
   always_comb begin
     for (int i = 0; i < 4; i++)
@@ -157,6 +166,18 @@ module dpa_label_segments
 
       segment_record[s] = {sum[s], charge[peak[s]], segment_row[2:0], segment_beat, peak[s], first[s], last[s]};
     end
+
+    // both runs as one record, for two segments that join one droplet
+    both = segment_pixels[0] | segment_pixels[1];
+    for (int i = 0; i < 4; i++)
+      both_masked[i] = both[i] ? charge[i] : 16'd0;
+    both_sum = ({2'b00, both_masked[0]} + {2'b00, both_masked[1]}) + ({2'b00, both_masked[2]} + {2'b00, both_masked[3]});
+    both_low = both_masked[1] > both_masked[0] ? 2'd1 : 2'd0;
+    both_high = both_masked[3] > both_masked[2] ? 2'd3 : 2'd2;
+    both_peak = both_masked[both_high] > both_masked[both_low] ? both_high : both_low;
+    both_first = first[0];
+    both_last = segment_pixels[1] != 4'd0 ? last[1] : last[0];
+    beat_record = {both_sum, charge[both_peak], segment_row[2:0], segment_beat, both_peak, both_first, both_last};
   end
 
 endmodule
