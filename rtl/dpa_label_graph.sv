@@ -536,7 +536,6 @@ module dpa_label_graph
   logic [5:0]  picked [2];
   logic [LABELS-1:0] dispatched;
   logic [1:0]  scan_allow;
-  logic [1:0]  scan_picks;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -558,14 +557,6 @@ module dpa_label_graph
     second_first = pending_any[1] && rank[1] > rank[0];
     pick[0] = pending_any[0] && (scan_allow == 2'd2 || (scan_allow == 2'd1 && !second_first));
     pick[1] = pending_any[1] && scan_allow > (pick[0] ? 2'd1 : 2'd0);
-    // the count of picks does not depend on which bank goes first, which keeps the
-    // bank order off the queue's room and the beat's admission
-    if (scan_allow == 2'd0 || (!pending_any[0] && !pending_any[1]))
-      scan_picks = 2'd0;
-    else if (scan_allow == 2'd2 && pending_any[0] && pending_any[1])
-      scan_picks = 2'd2;
-    else
-      scan_picks = 2'd1;
     for (int i = 0; i < LABELS; i++)
       dispatched[i] = pick[i % 2] && pending_one[i % 2][i / 2];
   end
@@ -693,7 +684,11 @@ module dpa_label_graph
     end
   end
 
-  assign close_picks = scan_picks + move_count;
+  // the number of pushes does not depend on how moves and closes share them
+  logic [2:0] offered;
+
+  assign offered = 3'(closes_offered) + 3'(gather_any[0]) + 3'(gather_any[1]);
+  assign close_picks = offered < 3'(close_allow) ? offered[1:0] : close_allow;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
