@@ -182,6 +182,14 @@ module dpa_label_graph
   logic       dense [LABELS];
   frame_tag_t tag [LABELS];
 
+  // absorbed roots whose moves wait, and the roots that absorbed them
+  logic [LABELS-1:0] member;
+  logic [LABELS-1:0] moving;
+  logic [LABELS-1:0] merged;
+  logic [LABELS-1:0] merged_next;
+  logic [LABELS-1:0] moved;
+  logic [LABELS-1:0] gathered;
+
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
       label_parent[i] = parent[i];
@@ -637,12 +645,6 @@ module dpa_label_graph
   // Moves of absorbed roots are pushed in the room that closes use, so that a merge
   // costs its beat no place in the queue. One merged root is gathered at a time, one
   // member of each bank a cycle, and its close waits until every member has moved.
-  logic [LABELS-1:0] member;
-  logic [LABELS-1:0] moving;
-  logic [LABELS-1:0] merged;
-  logic [LABELS-1:0] merged_next;
-  logic [LABELS-1:0] moved;
-  logic [LABELS-1:0] gathered;
   logic              gather_valid;
   logic [6:0]        gather_root;
   logic [63:0]       gather_set [2];
