@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
+The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Row R25 is a failing case of the built labeler. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ The plan was reviewed against the hand-off sheet before design work started, and
    * - R2
      - Singles at columns 3, 5 and 7 get labels of parity p, 1-p, p, so a run at columns 4 to 7 below needs two reads of one table bank in one cycle. About half of all two-root merges hit this.
      - Serious
-     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle. A root that gains three operations in two beats (a segment in one beat, then a joining segment and a move in the next) exceeds its bank's rate even so. The queue therefore folds an addition into the last addition pushed to the same label, past up to two moves and never past a close, while at least two entries stand ahead of the earlier one, and a new label takes the other parity than the root used last along the row, so that the move crosses banks (specification, Labeling).
+     - Table entries are updated by read-modify-write operations through one in-order queue, which issues two operations a cycle when they use different banks and one otherwise. No read has a deadline, so a same-bank pair only waits a cycle. A root that gains three operations in two beats (a segment in one beat, then a joining segment and a move in the next) exceeds its bank's rate even so. The queue therefore folds an addition into the last addition pushed to the same label, past any moves and closes, while at least two entries stand ahead of the earlier one, and a new label takes the other parity than the root used last along the row, so that most moves cross banks (specification, Labeling). Moves are pushed by the label graph outside the beat's admission (R25).
      - ``+test=shapes``: same-parity merges and U and W shapes, counts equal to the model. ``+test=singles``: after its four frames, the merge_rate frame (rings 8 columns apart, each absorbing a single and then a droplet started inside it) and the fold frame (two singles 6 columns apart joined by a 6-pixel run in the next row, 8 columns apart along the row, at all eight column offsets), no run dropped.
    * - R3
      - A photon on row 255 closes only when the next row passes. In the last frame of an acquisition no row follows, so its count leaves as zero without a flag and its label stays live into the next frame.
@@ -132,3 +132,8 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - Minor
      - The rule is the plan's own (architecture, placement engines). The specification and the integration notes are to state the trade and the lower rated density of 0.1875 photons per pixel for the sparsifier's side.
      - Open, documentation.
+   * - R25
+     - In a sparse frame (0.003 photons per pixel at T = 100), a row of one-photon singles on the even columns followed by 3-pixel runs that each join three singles, under every other beat from 30 to 60, dropped 5 beats and flagged words 10 to 14 of both rows. Each such beat needed a place in the table queue for its addition and for both moves, and the moves of one bank take two cycles. Singles on the odd columns joined two at a time by two single hits a beat dropped 9 beats, and 22 when the hits were under every beat.
+     - Serious
+     - A merge pushes no operation in its beat. The label graph pushes the moves of absorbed roots in the room that closes use, one merged root at a time, and holds that root's close until its members have moved. Two segments of a beat that join one droplet make one addition, the fold reaches past moves and closes, the beat keeps a reserve of four places, and a root closed by the checker is freed without waiting for the row's release (specification, Labeling and Closing).
+     - ``+test=singles``: the merge_pairs frame (both patterns, every other beat and every beat, the last chaining the singles into droplets that close for overflow), counts equal to the model, no run dropped and no word flagged. ``+test=exhaust``: the dense frames still flag every word that they cut.
