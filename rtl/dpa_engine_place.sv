@@ -118,8 +118,16 @@ module dpa_engine_place
     end
   end
 
+  // the group registers and the job are reset, because gate models cannot mask
+  // their unknown power-up value in the entry and write-slot logic before the first job
   always_ff @(posedge clk) begin
-    if (state == SELECT) begin
+    if (rst) begin
+      for (int group = 0; group < 4; group++) begin
+        group_key[group] <= '0;
+        group_index[group] <= '0;
+        group_count[group] <= '0;
+      end
+    end else if (state == SELECT) begin
       for (int group = 0; group < 4; group++) begin
         group_key[group] <= entry_key[group][entry_best[group]];
         group_index[group] <= entry_best[group];
@@ -197,7 +205,11 @@ module dpa_engine_place
 
   // job
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst) begin
+      job <= '0;
+      energy <= '0;
+      remaining <= '0;
+    end else if (take) begin
       job <= loaded_job;
       energy <= loaded_energy;
       remaining <= loaded_job.photons;
