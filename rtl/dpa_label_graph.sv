@@ -189,6 +189,11 @@ module dpa_label_graph
   logic [LABELS-1:0] merged_next;
   logic [LABELS-1:0] moved;
   logic [LABELS-1:0] gathered;
+  logic [LABELS-1:0] due;
+  logic              gather_valid;
+  logic              gather_ready;
+  logic [6:0]        gather_root;
+  logic              gather_done;
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
@@ -569,31 +574,53 @@ module dpa_label_graph
       dispatched[i] = pick[i % 2] && pending_one[i % 2][i / 2];
   end
 
-  // whether closes can be picked in the next cycle
+  // Whether closes can be picked in the next cycle. The sets without this cycle's pick and
+  // gather are formed from registers, so that both select in the last gates.
+  logic [LABELS-1:0] arriving;
+  logic [LABELS-1:0] old_frame;
+  logic              release_close [2];
+  logic              release_stale [2];
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      arriving[i] = (shut[i] || due[i]) && !fresh[i];
+      old_frame[i] = tag[i] != stamp_frame;
+    end
+    for (int p = 0; p < 2; p++) begin
+      release_close[p] = gather_valid && gather_root[0] == 1'(p) && merged[gather_root]
+                         && (pending[gather_root] || arriving[gather_root]);
+      release_stale[p] = release_close[p] && old_frame[gather_root];
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic waiting_now;
+      logic waiting_after;
+      logic stale_after;
       logic marked_after;
-      logic marked_now;
-      waiting_now = 1'b0;
-      for (int j = 0; j < 64; j++)
-        waiting_now = waiting_now | (pending_next[2*j + p] && !merged_next[2*j + p]);
+      logic arrival;
+      logic arrival_stale;
+      waiting_after = (pending_set[p] & ~pending_one[p]) != 64'd0;
+      stale_after = (stale_set[p] & ~pending_one[p]) != 64'd0;
       marked_after = (marked_set[p] & ~pending_one[p]) != 64'd0;
-      marked_now = marked_any[p];
-      pending_any_next[p] = !decided_rst && waiting_now;
-      marked_any_next[p] = pick[p] ? marked_after : marked_now;
+      arrival = 1'b0;
+      arrival_stale = 1'b0;
+      for (int j = 0; j < 64; j++) begin
+        arrival = arrival | (arriving[2*j + p] && !merged[2*j + p]);
+        arrival_stale = arrival_stale | (arriving[2*j + p] && !merged[2*j + p] && old_frame[2*j + p]);
+      end
+      pending_any_next[p] = !decided_rst && ((pick[p] ? waiting_after : pending_any[p]) || arrival
+                                             || (gather_done && release_close[p]));
+      stale_any_next[p] = !decided_rst && ((pick[p] ? stale_after : stale_any[p]) || arrival_stale
+                                           || (gather_done && release_stale[p]));
+      marked_any_next[p] = pick[p] ? marked_after : marked_any[p];
     end
   end
 
   // a close is stale while its droplet belongs to a frame before the one being labeled
   always_comb begin
     for (int i = 0; i < LABELS; i++)
-      stale_next[i] = pending_next[i] && !merged_next[i] && tag[i] != stamp_frame;
-    for (int p = 0; p < 2; p++) begin
-      stale_any_next[p] = 1'b0;
-      for (int j = 0; j < 64; j++)
-        stale_any_next[p] = stale_any_next[p] | stale_next[2*j + p];
-    end
+      stale_next[i] = pending_next[i] && !merged_next[i] && old_frame[i];
   end
 
   always_ff @(posedge clk) begin
@@ -645,25 +672,35 @@ module dpa_label_graph
   // Moves of absorbed roots are pushed in the room that closes use, so that a merge
   // costs its beat no place in the queue. One merged root is gathered at a time, one
   // member of each bank a cycle, and its close waits until every member has moved.
-  logic              gather_valid;
-  logic [6:0]        gather_root;
+  // The parent match is registered, so the gather waits a cycle after it takes a root
+  // and after each merge into that root, when the match may miss a new member.
+  logic [LABELS-1:0] gather_match;
   logic [63:0]       gather_set [2];
   logic [63:0]       gather_one [2];
   logic              gather_any [2];
   logic              gather_left [2];
-  logic              gather_done;
+  logic              gather_load;
+  logic              gather_joined;
   logic [1:0]        move_allow;
   logic              move_pick [2];
   logic [1:0]        move_count;
   logic [1:0]        closes_offered;
 
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LABELS; i++)
+      gather_match[i] <= parent[i] == gather_root;
+  end
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 64; j++)
-        gather_set[p][j] = gather_valid && moving[2*j + p] && parent[2*j + p] == gather_root;
+        gather_set[p][j] = gather_ready && moving[2*j + p] && gather_match[2*j + p];
       gather_one[p] = gather_set[p] & ~below(gather_set[p]);
       gather_any[p] = gather_set[p] != 64'd0;
     end
+    gather_joined = 1'b0;
+    for (int k = 0; k < 2; k++)
+      gather_joined = gather_joined | (absorb_valid[k] && absorb_target[k] == gather_root);
   end
 
   // moves go first, unless a marked close is overdue
@@ -679,7 +716,8 @@ module dpa_label_graph
     scan_allow = close_urgent ? close_allow : close_allow - move_count;
     for (int p = 0; p < 2; p++)
       gather_left[p] = move_pick[p] ? (gather_set[p] & ~gather_one[p]) != 64'd0 : gather_any[p];
-    gather_done = gather_valid && !gather_left[0] && !gather_left[1];
+    gather_done = gather_ready && !gather_left[0] && !gather_left[1];
+    gather_load = !gather_valid || gather_done;
     for (int i = 0; i < LABELS; i++) begin
       moved[i] = move_pick[i % 2] && gather_one[i % 2][i / 2];
       gathered[i] = gather_done && gather_root == 7'(i);
@@ -743,10 +781,14 @@ module dpa_label_graph
   always_ff @(posedge clk) begin
     if (rst || decided_rst) begin
       gather_valid <= 1'b0;
+      gather_ready <= 1'b0;
       gather_root <= 7'd0;
-    end else if (!gather_valid || gather_done) begin
-      gather_valid <= candidate_any;
-      gather_root <= candidate_root;
+    end else begin
+      gather_ready <= gather_valid && !gather_load && !gather_joined;
+      if (gather_load) begin
+        gather_valid <= candidate_any;
+        gather_root <= candidate_root;
+      end
     end
   end
 
@@ -794,6 +836,7 @@ module dpa_label_graph
       .pending_next   (node_pending_next),
       .overflow       (overflow[i]),
       .free           (node_free),
+      .due            (due[i]),
       .member         (member[i]),
       .moving         (moving[i]),
       .merged         (merged[i]),

@@ -38,6 +38,7 @@ module dpa_label_node
   output logic       pending_next,
   output logic       overflow,
   output logic       free,
+  output logic       due,
   output logic       member,
   output logic       moving,
   output logic       merged,
@@ -52,7 +53,6 @@ module dpa_label_node
 );
 
   logic       allocated;
-  logic       due;
   logic [5:0] latest_beat;
 
   // members move with their root; a fresh label points at itself
