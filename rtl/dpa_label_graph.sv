@@ -577,18 +577,20 @@ module dpa_label_graph
   // Whether closes can be picked in the next cycle. The sets without this cycle's pick and
   // gather are formed from registers, so that both select in the last gates.
   logic [LABELS-1:0] arriving;
+  logic [LABELS-1:0] absorbing;
   logic [LABELS-1:0] old_frame;
   logic              release_close [2];
   logic              release_stale [2];
 
   always_comb begin
+    absorbing = decode(absorb_valid[0], absorb_target[0]) | decode(absorb_valid[1], absorb_target[1]);
     for (int i = 0; i < LABELS; i++) begin
-      arriving[i] = (shut[i] || due[i]) && !fresh[i];
+      arriving[i] = (shut[i] || due[i]) && !fresh[i] && !merged[i] && !absorbing[i];
       old_frame[i] = tag[i] != stamp_frame;
     end
     for (int p = 0; p < 2; p++) begin
-      release_close[p] = gather_valid && gather_root[0] == 1'(p) && merged[gather_root]
-                         && (pending[gather_root] || arriving[gather_root]);
+      release_close[p] = gather_valid && gather_root[0] == 1'(p) && merged[gather_root] && !absorbing[gather_root]
+                         && (pending[gather_root] || shut[gather_root] || due[gather_root]);
       release_stale[p] = release_close[p] && old_frame[gather_root];
     end
   end
@@ -596,22 +598,28 @@ module dpa_label_graph
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic waiting_after;
+      logic stale_now;
       logic stale_after;
       logic marked_after;
       logic arrival;
       logic arrival_stale;
       waiting_after = (pending_set[p] & ~pending_one[p]) != 64'd0;
-      stale_after = (stale_set[p] & ~pending_one[p]) != 64'd0;
+      stale_now = 1'b0;
+      stale_after = 1'b0;
+      for (int j = 0; j < 64; j++) begin
+        stale_now = stale_now | (pending_set[p][j] && old_frame[2*j + p]);
+        stale_after = stale_after | (pending_set[p][j] && !pending_one[p][j] && old_frame[2*j + p]);
+      end
       marked_after = (marked_set[p] & ~pending_one[p]) != 64'd0;
       arrival = 1'b0;
       arrival_stale = 1'b0;
       for (int j = 0; j < 64; j++) begin
-        arrival = arrival | (arriving[2*j + p] && !merged[2*j + p]);
-        arrival_stale = arrival_stale | (arriving[2*j + p] && !merged[2*j + p] && old_frame[2*j + p]);
+        arrival = arrival | arriving[2*j + p];
+        arrival_stale = arrival_stale | (arriving[2*j + p] && old_frame[2*j + p]);
       end
       pending_any_next[p] = !decided_rst && ((pick[p] ? waiting_after : pending_any[p]) || arrival
                                              || (gather_done && release_close[p]));
-      stale_any_next[p] = !decided_rst && ((pick[p] ? stale_after : stale_any[p]) || arrival_stale
+      stale_any_next[p] = !decided_rst && ((pick[p] ? stale_after : stale_now) || arrival_stale
                                            || (gather_done && release_stale[p]));
       marked_any_next[p] = pick[p] ? marked_after : marked_any[p];
     end
