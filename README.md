@@ -4,6 +4,8 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
+The RTL on this branch is ahead of release 1.5 and has not been laid out. It changes the labeler so that merges no longer take places in the table queue in their beat (specification, Labeling and Closing; design review R25), which the merge_pairs frame of ``+test=singles`` checks, and it resets the group, job and energy registers of the engines' placement stage, whose unknown power-up value made the four-state run of the routed netlist fail (pending row four_state_netlist). On this RTL the bench passes all twelve runs, and design and coverage pass in sign-off (run i31-so-a, on the RTL before the last two label graph commits). A placement of the first version of the change missed setup by 107.5 ps in the new close scanner path (run i31-place-1), which the registered gather compare is meant to remove; that version of the RTL has not been placed. Synthesis of the first version gave 142,794 cells against 137,508.
+
 Release 1.5 is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run signoff-13), on the routed, filled GDS of route-18 and eco-15, from the RTL frozen at 7df92b2. Setup at SS is +5.3 ps and the closest hold is +4.0 ps at FF in shift. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.8 mW) and IR drop (0.62% on VDD and 0.65% on VSS) pass, and every own check passes on its database. The figures of the table below are those of release 1.5 unless a row names another run.
 
 Release 1.5 mends faults of function found on release 1.4, each with a testbench check that fails on the RTL of release 1.4 and passes on release 1.5 (runs/runs.rst, Function repairs):
