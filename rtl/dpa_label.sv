@@ -241,20 +241,16 @@ module dpa_label
   logic [7:0]  written_row;
   logic [5:0]  written_beat;
   frame_tag_t  written_frame;
-  logic [3:0]  written_pixels [2];
-  logic [6:0]  written_root [2];
-  logic        written_segment_drop [2];
-  logic        written_drop;
   logic [63:0] written_word;
+  logic        written_drop;
+  logic [63:0] word;
 
-  // The word is formed after the register from the segments' pixels, roots and drops,
-  // which keeps the admission's drop decision off the 64 data flops.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      written_word[16*i +: 16] = 16'd0;
+      word[16*i +: 16] = 16'd0;
       for (int s = 0; s < 2; s++)
-        if (written_pixels[s][i])
-          written_word[16*i +: 16] = written_segment_drop[s] ? 16'h4000 : {9'h100, written_root[s]};
+        if (segment_pixels[s][i])
+          word[16*i +: 16] = segment_drop[s] ? 16'h4000 : {9'h100, target_root[s]};
     end
   end
 
@@ -274,11 +270,7 @@ module dpa_label
     written_row <= row;
     written_beat <= beat;
     written_frame <= frame;
-    for (int s = 0; s < 2; s++) begin
-      written_pixels[s] <= segment_pixels[s];
-      written_root[s] <= target_root[s];
-      written_segment_drop[s] <= segment_drop[s];
-    end
+    written_word <= word;
     drop_box.first_row.frame <= written_frame;
     drop_box.first_row.row <= written_row;
     drop_box.extra_rows <= 2'd0;

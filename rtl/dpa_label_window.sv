@@ -184,8 +184,6 @@ module dpa_label_window
   // multiplexers indexed by the label.
   logic [LABELS-1:0] fetch_select [2];
   logic [6:0]        fetch_parent [2];
-  logic [4:0]        fetch_match [2];
-  logic              fetch_second_root [2];
 
   always_comb begin
     fetch_select[0] = decode(fetch_first);
@@ -195,16 +193,10 @@ module dpa_label_window
       found = 7'd0;
       for (int i = 0; i < LABELS; i++)
         found = found | ({7{fetch_select[r][i]}} & label_parent[i]);
-      // the last of the five moves that matches decides, selected in parallel rather
-      // than by a chain of five multiplexers
-      fetch_match[r] = 5'd0;
+      fetch_parent[r] = found;
       for (int e = 0; e < 5; e++)
-        fetch_match[r][e] = moves_valid[e] && moves_kind[e] != 2'd0 && moves_root[e] == found;
-      fetch_second_root[r] = 1'b0;
-      for (int e = 0; e < 5; e++)
-        if (moves_kind[e] == 2'd2 && fetch_match[r][e] && (fetch_match[r] >> (e + 1)) == 5'd0)
-          fetch_second_root[r] = 1'b1;
-      fetch_parent[r] = fetch_match[r] == 5'd0 ? found : last_root[fetch_second_root[r]];
+        if (moves_valid[e] && moves_root[e] == found && moves_kind[e] != 2'd0)
+          fetch_parent[r] = last_root[moves_kind[e] == 2'd2 ? 1 : 0];
     end
   end
 
