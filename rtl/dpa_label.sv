@@ -284,6 +284,7 @@ module dpa_label
 
   // label graph
   logic [1:0]  close_allow;
+  logic [1:0]  move_calm;
   logic [1:0]  close_picks;
   logic        close_urgent;
   logic        move_valid [2];
@@ -317,6 +318,7 @@ module dpa_label
     .fate_move         (fate_move),
     .move_from         (move_from),
     .close_allow       (close_allow),
+    .move_calm         (move_calm),
     .free_first        (free_first),
     .free_second       (free_second),
     .free_first_label  (free_first_label),
@@ -374,6 +376,7 @@ module dpa_label
     .close_picks   (close_picks),
     .close_urgent  (close_urgent),
     .close_allow   (close_allow),
+    .move_calm     (move_calm),
     .room          (room),
     .pops          (pops),
     .issue_valid   (issue_valid),

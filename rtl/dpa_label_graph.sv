@@ -28,6 +28,7 @@ module dpa_label_graph
   input  logic [4:0]  move_from,
 
   input  logic [1:0]  close_allow,
+  input  logic [1:0]  move_calm,
 
   output logic        free_first [2],
   output logic        free_second [2],
@@ -194,6 +195,8 @@ module dpa_label_graph
   logic              gather_ready;
   logic [6:0]        gather_root;
   logic              gather_done;
+  logic              gather_marked;
+  logic              gather_yield;
 
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
@@ -487,16 +490,18 @@ module dpa_label_graph
     end
   end
 
-  // A sweep every 32 cycles marks the closes that wait, once every close it marked before
-  // has been picked. Marked closes are picked first, and when a sweep finds one of them
-  // still waiting, closes take any free place in the queue until all of them are picked.
-  // This bounds how long a close waits under steady beats.
+  // A sweep every 32 cycles marks the closes that wait, merged roots among them, once every
+  // close it marked before has been picked. Marked closes are picked and gathered first, and
+  // when a sweep finds one of them still waiting, closes and the moves of a marked root take
+  // any free place in the queue until all of them are picked. This bounds how long a close
+  // waits under steady beats.
   localparam int SWEEP = 32;
 
   logic [LABELS-1:0] pending_next;
   logic [LABELS-1:0] marked;
   logic [LABELS-1:0] marked_next;
   logic              marked_left;
+  logic              marked_merged;
   logic [4:0]        sweep_count;
   logic              sweep;
 
@@ -508,9 +513,13 @@ module dpa_label_graph
   logic pending_any_next [2];
 
   always_comb begin
-    marked_left = marked_any[0] || marked_any[1];
-    marked_next = (sweep && !marked_left) ? pending_next & ~merged_next : marked & pending_next;
+    marked_left = marked_any[0] || marked_any[1] || marked_merged;
+    marked_next = (sweep && !marked_left) ? pending_next : marked & pending_next;
   end
+
+  // marked roots that wait for their gather
+  always_comb
+    marked_merged = (marked & merged) != '0;
 
   always_ff @(posedge clk) begin
     if (rst || decided_rst) begin
@@ -554,7 +563,7 @@ module dpa_label_graph
     for (int p = 0; p < 2; p++) begin
       for (int j = 0; j < 64; j++) begin
         pending_set[p][j] = pending[2*j + p] && !merged[2*j + p];
-        marked_set[p][j] = marked[2*j + p];
+        marked_set[p][j] = marked[2*j + p] && !merged[2*j + p];
         stale_set[p][j] = stale[2*j + p];
       end
       if (stale_any[p])
@@ -581,6 +590,7 @@ module dpa_label_graph
   logic [LABELS-1:0] old_frame;
   logic              release_close [2];
   logic              release_stale [2];
+  logic              release_marked [2];
 
   always_comb begin
     absorbing = decode(absorb_valid[0], absorb_target[0]) | decode(absorb_valid[1], absorb_target[1]);
@@ -592,6 +602,7 @@ module dpa_label_graph
       release_close[p] = gather_valid && gather_root[0] == 1'(p) && merged[gather_root] && !absorbing[gather_root]
                          && (pending[gather_root] || shut[gather_root] || due[gather_root]);
       release_stale[p] = release_close[p] && old_frame[gather_root];
+      release_marked[p] = release_close[p] && marked[gather_root];
     end
   end
 
@@ -621,7 +632,7 @@ module dpa_label_graph
                                              || (gather_done && release_close[p]));
       stale_any_next[p] = !decided_rst && ((pick[p] ? stale_after : stale_now) || arrival_stale
                                            || (gather_done && release_stale[p]));
-      marked_any_next[p] = pick[p] ? marked_after : marked_any[p];
+      marked_any_next[p] = (pick[p] ? marked_after : marked_any[p]) || (gather_done && release_marked[p]);
     end
   end
 
@@ -681,7 +692,8 @@ module dpa_label_graph
   // costs its beat no place in the queue. One merged root is gathered at a time, one
   // member of each bank a cycle, and its close waits until every member has moved.
   // The parent match is registered, so the gather waits a cycle after it takes a root
-  // and after each merge into that root, when the match may miss a new member.
+  // and after each merge into or of that root, when the match may miss a new member or
+  // still name the root itself.
   logic [LABELS-1:0] gather_match;
   logic [63:0]       gather_set [2];
   logic [63:0]       gather_one [2];
@@ -690,6 +702,9 @@ module dpa_label_graph
   logic              gather_load;
   logic              gather_joined;
   logic [1:0]        move_allow;
+  logic [1:0]        move_cap;
+  logic [1:0]        moves_offered;
+  logic              plenty;
   logic              move_pick [2];
   logic [1:0]        move_count;
   logic [1:0]        closes_offered;
@@ -708,24 +723,41 @@ module dpa_label_graph
     end
     gather_joined = 1'b0;
     for (int k = 0; k < 2; k++)
-      gather_joined = gather_joined | (absorb_valid[k] && absorb_target[k] == gather_root);
+      gather_joined = gather_joined | (absorb_valid[k] && (absorb_target[k] == gather_root || absorb_root[k] == gather_root));
   end
 
-  // moves go first, unless a marked close is overdue
+  // both pools full, from registers
+  always_comb begin
+    plenty = 1'b1;
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++)
+        plenty = plenty && pool_valid[p][k];
+  end
+
+  // moves go first, unless a marked close is overdue and the gathered root is not marked
+  logic closes_first;
+  logic [1:0] move_room;
+
   always_comb begin
     closes_offered = 2'(pending_any[0]) + 2'(pending_any[1]);
-    if (close_urgent)
-      move_allow = close_allow > closes_offered ? close_allow - closes_offered : 2'd0;
+    closes_first = close_urgent && !gather_marked;
+    move_cap = plenty && !gather_marked ? move_calm : 2'd2;
+    moves_offered = 2'(gather_any[0]) + 2'(gather_any[1]);
+    if (moves_offered > move_cap)
+      moves_offered = move_cap;
+    if (closes_first)
+      move_room = close_allow > closes_offered ? close_allow - closes_offered : 2'd0;
     else
-      move_allow = close_allow;
+      move_room = close_allow;
+    move_allow = move_room < move_cap ? move_room : move_cap;
     move_pick[0] = gather_any[0] && move_allow != 2'd0;
     move_pick[1] = gather_any[1] && move_allow > (move_pick[0] ? 2'd1 : 2'd0);
     move_count = 2'(move_pick[0]) + 2'(move_pick[1]);
-    scan_allow = close_urgent ? close_allow : close_allow - move_count;
+    scan_allow = closes_first ? close_allow : close_allow - move_count;
     for (int p = 0; p < 2; p++)
       gather_left[p] = move_pick[p] ? (gather_set[p] & ~gather_one[p]) != 64'd0 : gather_any[p];
     gather_done = gather_ready && !gather_left[0] && !gather_left[1];
-    gather_load = !gather_valid || gather_done;
+    gather_load = !gather_valid || gather_done || gather_yield;
     for (int i = 0; i < LABELS; i++) begin
       moved[i] = move_pick[i % 2] && gather_one[i % 2][i / 2];
       gathered[i] = gather_done && gather_root == 7'(i);
@@ -735,7 +767,7 @@ module dpa_label_graph
   // the number of pushes does not depend on how moves and closes share them
   logic [2:0] offered;
 
-  assign offered = 3'(closes_offered) + 3'(gather_any[0]) + 3'(gather_any[1]);
+  assign offered = 3'(closes_offered) + 3'(moves_offered);
   assign close_picks = offered < 3'(close_allow) ? offered[1:0] : close_allow;
 
   always_ff @(posedge clk) begin
@@ -749,10 +781,14 @@ module dpa_label_graph
     end
   end
 
-  // the next root to gather, closed droplets of an earlier frame first, then closed ones
+  // The next root to gather: closed droplets of an earlier frame first, then marked ones,
+  // then closed ones. A gather of an unmarked root gives way once a marked close is overdue,
+  // and its members stay moving until its root is taken again.
   logic [LABELS-1:0] candidate;
   logic [LABELS-1:0] candidate_closed;
   logic [LABELS-1:0] candidate_stale;
+  logic [LABELS-1:0] candidate_marked;
+  logic              candidate_urgent;
   logic [LABELS-1:0] candidate_set;
   logic [LABELS-1:0] candidate_one;
   logic              candidate_any;
@@ -771,9 +807,13 @@ module dpa_label_graph
       candidate[i] = merged[i] && !member[i] && !(gather_valid && gather_root == 7'(i));
       candidate_closed[i] = candidate[i] && closed[i];
       candidate_stale[i] = candidate_closed[i] && tag[i] != stamp_frame;
+      candidate_marked[i] = candidate_closed[i] && marked[i];
     end
+    candidate_urgent = candidate_stale != '0 || candidate_marked != '0;
     if (candidate_stale != '0)
       candidate_set = candidate_stale;
+    else if (candidate_marked != '0)
+      candidate_set = candidate_marked;
     else if (candidate_closed != '0)
       candidate_set = candidate_closed;
     else
@@ -791,12 +831,18 @@ module dpa_label_graph
       gather_valid <= 1'b0;
       gather_ready <= 1'b0;
       gather_root <= 7'd0;
+      gather_marked <= 1'b0;
+      gather_yield <= 1'b0;
     end else begin
       gather_ready <= gather_valid && !gather_load && !gather_joined;
       if (gather_load) begin
         gather_valid <= candidate_any;
         gather_root <= candidate_root;
+        gather_marked <= candidate_urgent;
+      end else begin
+        gather_marked <= gather_marked || marked[gather_root];
       end
+      gather_yield <= close_urgent && gather_valid && !gather_load && !gather_marked && !marked[gather_root] && candidate_urgent;
     end
   end
 

@@ -87,16 +87,25 @@ module dpa_label_node
   // A root closes when the checker passes its latest pixel. The row parity keeps the
   // check of beats 62 and 63 of row 254, made after the last row, off the roots of row 255,
   // and the second check matches row 255 only.
-  assign due = allocated && !member && !closed
-               && ((check_valid && {latest_row[0], latest_beat} == check_position)
-                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
+  logic reached;
+  logic passed;
+
+  assign reached = (check_valid && {latest_row[0], latest_beat} == check_position)
+                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position);
+  assign due = allocated && !member && !closed && reached;
+
+  // a label whose latest pixel the checker has passed is held by no word still to be read
+  always_ff @(posedge clk)
+    passed <= !rst && !fresh && !written[0] && !written[1] && (passed || reached);
 
   // Retired once no label buffer word still to be read holds it, and a root also waits
-  // until its close is queued. A root that closes because the checker passed its latest
-  // pixel has had every word that holds it read, so it does not wait for the row's release.
+  // until its close is queued. Every word that holds a label whose latest pixel the
+  // checker has passed has been read, so such a label does not wait for the row's release.
   logic retire;
+  logic unreferenced;
 
-  assign retire = allocated && ((member && !moving && !referenced) || (closed && !pending && (!overflow || !referenced)));
+  assign unreferenced = !referenced || passed;
+  assign retire = allocated && ((member && !moving && unreferenced) || (closed && !pending && (!overflow || unreferenced)));
   assign free = (!allocated || retire) && !written[0] && !written[1];
   assign pending_next = !rst && !fresh && ((pending && !dispatched) || shut || due);
 

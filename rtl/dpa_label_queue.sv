@@ -20,6 +20,7 @@ module dpa_label_queue
   input  logic        close_urgent,
 
   output logic [1:0]  close_allow,
+  output logic [1:0]  move_calm,
   output logic [4:0]  room,
   output logic [1:0]  pops,
 
@@ -409,6 +410,40 @@ module dpa_label_queue
       move_phase <= 1'b0;
     else
       move_phase <= move_phase_next;
+  end
+
+  // While labels are plentiful, moves can wait, and the moves in the queue are held to a
+  // few so that the beats keep the issue slots. A move at the head issues alone, and one
+  // within a bank takes two cycles. The limits of three moves and ten entries are set by
+  // simulation of chains that absorb singles of both banks.
+  localparam int CALM_MOVES = 3;
+  localparam int CALM_LENGTH = 10;
+
+  logic [4:0] moves_used;
+  logic [1:0] moves_pushed;
+  logic       move_issued;
+  logic [4:0] moves_ahead;
+  logic [4:0] length_ahead;
+
+  assign moves_pushed = 2'(move_valid[0]) + 2'(move_valid[1]);
+  assign move_issued = used != 5'd0 && first_kind == KIND_MOVE && pops != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      moves_used <= 5'd0;
+    else
+      moves_used <= moves_used + {3'd0, moves_pushed} - {4'd0, move_issued};
+  end
+
+  always_comb begin
+    moves_ahead = moves_used + {3'd0, moves_pushed};
+    length_ahead = used + {1'b0, offered[3:0]};
+    if (moves_ahead >= 5'(CALM_MOVES) || length_ahead >= 5'(CALM_LENGTH))
+      move_calm = 2'd0;
+    else if (moves_ahead == 5'(CALM_MOVES - 1) || length_ahead == 5'(CALM_LENGTH - 1))
+      move_calm = 2'd1;
+    else
+      move_calm = 2'd2;
   end
 
 endmodule
