@@ -1031,6 +1031,67 @@ def merge_pairs():
     return canvas, f"seed {seed}, beats that join two or three singles along sparse rows", check
 
 
+# Sparse rows whose next row chains singles into droplets that close for overflow, each band
+# far enough below the last that every label is free again when it starts.
+# Rows 40 and 41: 128 singles on the even columns, and a one-photon hit on every odd column
+# of the next row, so every beat joins four singles in two segments.
+# Rows 100 and 101: the same singles, and a run of 3 at columns 4b + 1 to 4b + 3 of every beat.
+# Rows 180 and 181: 64 singles on the even columns 0 to 126, a hit on every odd column up to 127,
+# then two new single-pixel droplets a beat (columns 4b and 4b + 2) from beat 32.
+# Rows 220 and 221: the same, with runs of 2 at columns 3k + 1 and 3k + 2 up to column 127 in
+# place of the odd hits, each joining two singles, which make droplets of 4 and 7 pixels.
+def label_chains():
+    seed = 3200
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+
+    def photon():
+        return rng.randint(950, 1050)
+
+    def faint():
+        return rng.randint(101, 160)
+
+    for column in range(0, COLUMNS, 2):
+        canvas.hit(40, column, photon(), ("odd", 40))
+    for column in range(1, COLUMNS, 2):
+        canvas.hit(41, column, photon(), ("odd", 40))
+
+    for column in range(0, COLUMNS, 2):
+        canvas.hit(100, column, photon(), ("three", 100))
+    for column in range(COLUMNS):
+        if column % 4:
+            canvas.hit(101, column, rng.randint(101, 250), ("three", 100))
+
+    half = COLUMNS // 2
+    for top, columns in ((180, range(1, half, 2)),
+                         (220, [c for k in range(half // 3) for c in (3 * k + 1, 3 * k + 2)])):
+        for column in range(0, half, 2):
+            canvas.hit(top, column, photon(), ("chain", top))
+        for column in columns:
+            canvas.hit(top + 1, column, faint(), ("chain", top))
+        for beat in range(half // 4, COLUMNS // 4):
+            for column in (4 * beat, 4 * beat + 2):
+                canvas.hit(top + 1, column, faint(), ("chain", top))
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        assert sorted(groups) == [("chain", 180), ("chain", 220), ("odd", 40), ("three", 100)]
+        for group, droplets in groups.items():
+            rows = {row for droplet in droplets for row, _ in droplet.pixels}
+            assert rows == {group[1], group[1] + 1}
+            closes = sum(droplet.overflow for droplet in droplets)
+            assert closes == 0 if group == ("chain", 220) else closes >= 4, group
+        for top in (180, 220):
+            fresh = [s for s in result.segments if s.row == top + 1 and s.first > half]
+            assert len(fresh) == half // 2 - 1 and all(s.outcome == "new" for s in fresh)
+        assert {droplet.size for droplet in groups[("chain", 220)]} == {1, 4, 7}
+        photons = sum(droplet.photons for droplet in result.droplets)
+        assert photons < 0.01 * ROWS * COLUMNS
+
+    return canvas, (f"seed {seed}, rows of singles chained by the next row into droplets that close "
+                    "for overflow, two of them followed by two new droplets a beat"), check
+
+
 # four hazards in one frame at T = 100
 
 # Rows 0 to 63 hold vertical droplets on every even column, rows 65 to 127 boxes over 5 words
@@ -1260,6 +1321,7 @@ def main():
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
     builders += [("merge_rate", merge_rate), ("fold", fold), ("merge_pairs", merge_pairs), ("hazards", hazards)]
+    builders += [("label_chains", label_chains)]
     builders += [(f"dense_{k}", lambda k=k: dense(k)) for k in range(DENSE_FRAMES)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:

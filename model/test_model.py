@@ -156,12 +156,28 @@ def test_droplet_ends_after_an_empty_row():
     assert nonzero(result.counts) == {(0, 9): 1, (1, 10): 1, (3, 10): 1, (255, 100): 1}
 
 
+def test_chained_singles_close_for_overflow():
+    pixels = {(40, column): 1000 for column in range(0, COLUMNS, 2)}
+    pixels.update({(41, column): 1000 for column in range(1, COLUMNS, 2)})
+    config = Config(threshold=100, energy=1000, recip=1049)
+    result = run(frame_of(pixels), config)
+
+    # (41, 15) would make 17 pixels, so the chain of 15 and the single at (40, 16) close and
+    # (41, 15) starts a droplet of its own. The next chain holds 16 pixels from column 17 on,
+    # and the pattern repeats every 18 columns.
+    counts = nonzero(result.counts)
+    assert {pixel: count for pixel, count in counts.items() if pixel[1] < 36} == {
+        (40, 0): 15, (40, 16): 1, (41, 15): 1, (40, 18): 15, (40, 34): 1, (41, 33): 1}
+    assert result.overflow_closes == 28
+    assert counts[(40, 252)] == 5
+
+
 def test_case_counts_are_current():
     from dpa_model import counts_text, read_frame
 
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = sorted(name[:-len(".frame")] for name in os.listdir(cases) if name.endswith(".frame"))
-    assert len(names) == 27
+    assert len(names) == 28
     for name in names:
         frame, config = read_frame(os.path.join(cases, name + ".frame"))
         with open(os.path.join(cases, name + ".counts")) as handle:
