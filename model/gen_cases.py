@@ -1038,8 +1038,11 @@ def merge_pairs():
 # Rows 100 and 101: the same singles, and a run of 3 at columns 4b + 1 to 4b + 3 of every beat.
 # Rows 180 and 181: 64 singles on the even columns 0 to 126, a hit on every odd column up to 127,
 # then two new single-pixel droplets a beat (columns 4b and 4b + 2) from beat 32.
-# Rows 220 and 221: the same, with runs of 2 at columns 3k + 1 and 3k + 2 up to column 127 in
-# place of the odd hits, each joining two singles, which make droplets of 4 and 7 pixels.
+# Rows 140 and 141: the same, with runs of 2 at columns 3k + 1 and 3k + 2 up to column 126 in
+# place of the odd hits. Each run joins two singles, but only every other run shares one with
+# the next, so the droplets hold 4 and 7 pixels.
+# Rows 220 and 221: the runs of 2 of rows 140 and 141 under singles on every third column, so
+# that each run shares a single with the next and the chain closes for overflow.
 def label_chains():
     seed = 3200
     rng = random.Random(seed)
@@ -1063,9 +1066,11 @@ def label_chains():
             canvas.hit(101, column, rng.randint(101, 250), ("three", 100))
 
     half = COLUMNS // 2
-    for top, columns in ((180, range(1, half, 2)),
-                         (220, [c for k in range(half // 3) for c in (3 * k + 1, 3 * k + 2)])):
-        for column in range(0, half, 2):
+    pairs = [c for k in range(half // 3) for c in (3 * k + 1, 3 * k + 2)]
+    bands = ((140, range(0, half, 2), pairs), (180, range(0, half, 2), range(1, half, 2)),
+             (220, range(0, half, 3), pairs))
+    for top, singles, columns in bands:
+        for column in singles:
             canvas.hit(top, column, photon(), ("chain", top))
         for column in columns:
             canvas.hit(top + 1, column, faint(), ("chain", top))
@@ -1075,21 +1080,22 @@ def label_chains():
 
     def check(result):
         groups = droplets_by_group(canvas, result)
-        assert sorted(groups) == [("chain", 180), ("chain", 220), ("odd", 40), ("three", 100)]
+        assert sorted(groups) == [("chain", 140), ("chain", 180), ("chain", 220), ("odd", 40),
+                                  ("three", 100)]
         for group, droplets in groups.items():
             rows = {row for droplet in droplets for row, _ in droplet.pixels}
             assert rows == {group[1], group[1] + 1}
             closes = sum(droplet.overflow for droplet in droplets)
-            assert closes == 0 if group == ("chain", 220) else closes >= 4, group
-        for top in (180, 220):
+            assert closes == 0 if group == ("chain", 140) else closes >= 4, group
+        for top in (140, 180, 220):
             fresh = [s for s in result.segments if s.row == top + 1 and s.first > half]
             assert len(fresh) == half // 2 - 1 and all(s.outcome == "new" for s in fresh)
-        assert {droplet.size for droplet in groups[("chain", 220)]} == {1, 4, 7}
+        assert {droplet.size for droplet in groups[("chain", 140)]} == {1, 4, 7}
         photons = sum(droplet.photons for droplet in result.droplets)
         assert photons < 0.01 * ROWS * COLUMNS
 
     return canvas, (f"seed {seed}, rows of singles chained by the next row into droplets that close "
-                    "for overflow, two of them followed by two new droplets a beat"), check
+                    "for overflow, three of them followed by two new droplets a beat"), check
 
 
 # four hazards in one frame at T = 100
