@@ -1637,6 +1637,30 @@ module madtom_dpa_tb;
       expect_register(REG_LATE_WRITES, 0);
     endtask
 
+    // A frame within the rated load, played on its own after the counters are cleared, in which
+    // no run may be dropped and no word flagged.
+    static task run_sparse_frame(input int slot);
+      int id;
+      logic [31:0] dropped;
+
+      csr_write(REG_STATUS_CLEAR, 32'd1);
+      dense_words_seen = 0;
+      play_frame(slot, 0, id);
+      wait_quiet();
+
+      csr_read(REG_DROPPED_RUNS, dropped);
+      $display("%s: DROPPED_RUNS %0d, %0d words flagged", slot_name[slot], dropped, dense_words_seen);
+      if (dropped != 0)
+        error($sformatf("%s: DROPPED_RUNS is %0d, expected 0", slot_name[slot], dropped));
+      if (dense_words_seen != 0)
+        error($sformatf("%s: %0d words flagged, expected none", slot_name[slot], dense_words_seen));
+      expect_register(REG_FRAMES_DONE, 1);
+      expect_register(REG_DENSE_WORDS, 0);
+      expect_register(REG_DEADLINE_CUTS, 0);
+      expect_register(REG_LATE_WRITES, 0);
+      expect_overflow_closes();
+    endtask
+
     static task run_deadline();
       int id;
       reset_both();
@@ -2354,7 +2378,7 @@ module madtom_dpa_tb;
     foreach (names[index])
       steps::load_case(names[index], index);
     case (test)
-      "singles": added = '{"merge_rate", "fold", "merge_pairs"};
+      "singles": added = '{"merge_rate", "fold", "merge_pairs", "label_chains"};
       "exhaust": begin
         for (int k = 0; k < DENSE_FRAMES; k++)
           added.push_back($sformatf("dense_%0d", k));
@@ -2404,7 +2428,10 @@ module madtom_dpa_tb;
     case (test)
       "workload":    steps::run_workload();
       "shapes":      steps::run_pair(0);
-      "singles":     steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1, ADDED_SLOT + 2});
+      "singles":     begin
+        steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1, ADDED_SLOT + 2});
+        steps::run_sparse_frame(ADDED_SLOT + 3);
+      end
       "blocks":      steps::run_frames(4);
       "frame_edges": steps::run_frame_edges();
       "exhaust":     begin
