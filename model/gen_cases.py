@@ -1235,15 +1235,20 @@ DENSE = Config(threshold=100, energy=1000, recip=1049)
 DENSE_FRAMES = 7
 
 
-def dense(index):
-    seed = 3100 + index
-    probability = 0.6 + 0.025 * index
+def noise(seed, probability):
     rng = random.Random(seed)
     canvas = Canvas(DENSE)
     for row in range(ROWS):
         for column in range(COLUMNS):
             if rng.random() < probability:
                 canvas.frame[row][column] = rng.randint(DENSE.threshold + 1, MAX_CHARGE)
+    return canvas
+
+
+def dense(index):
+    seed = 3100 + index
+    probability = 0.6 + 0.025 * index
+    canvas = noise(seed, probability)
 
     def check(result):
         hits = sum(droplet.size for droplet in result.droplets)
@@ -1251,6 +1256,55 @@ def dense(index):
         assert sum(droplet.overflow for droplet in result.droplets) > 1000
 
     return canvas, f"seed {seed}, every pixel a hit with probability {probability:.3f}", check
+
+
+# Checkerboards at T = 100, in which every pixel of a row joins two of the row above, so the
+# droplets merge in every beat and close for overflow at 16 pixels
+
+def checker(canvas, rows, charge):
+    for row in rows:
+        for column in range(row % 2, COLUMNS, 2):
+            canvas.frame[row][column] = charge(row, column)
+
+
+def checker_band():
+    canvas = Canvas(DENSE)
+    checker(canvas, range(8), lambda row, column: 1000)
+
+    def check(result):
+        right = {column: result.counts[0][column] for column in range(176, COLUMNS) if result.counts[0][column]}
+        assert right == {178: 1, 196: 1, 214: 1, 232: 1, 250: 1, 180: 15, 198: 15, 216: 15, 234: 15, 252: 10}
+        assert result.overflow_closes > 100
+
+    return canvas, "charge 1000 on every pixel of rows 0 to 7 whose row + column is even", check
+
+
+def checker_frame():
+    seed = 3200
+    rng = random.Random(seed)
+    canvas = Canvas(DENSE)
+    checker(canvas, range(ROWS), lambda row, column: rng.randint(DENSE.threshold + 1, 2000))
+
+    def check(result):
+        assert sum(droplet.size for droplet in result.droplets) == ROWS * COLUMNS // 2
+        assert result.overflow_closes > 2000
+
+    return canvas, f"seed {seed}, charges of 101 to 2000 on every pixel whose row + column is even", check
+
+
+# Dense noise that the bench plays as the first frame after a core reset. Most seeds label
+# such a frame exactly, and this one takes the labels in an order in which a merged root is
+# absorbed while its own members wait.
+
+def dense_reset():
+    seed = 3439
+    canvas = noise(seed, 0.6)
+
+    def check(result):
+        hits = sum(droplet.size for droplet in result.droplets)
+        assert abs(hits / (ROWS * COLUMNS) - 0.6) < 0.01
+
+    return canvas, f"seed {seed}, every pixel a hit with probability 0.600", check
 
 
 def main():
@@ -1261,6 +1315,7 @@ def main():
                  ("config_a", config_a), ("config_b", config_b)]
     builders += [("merge_rate", merge_rate), ("fold", fold), ("merge_pairs", merge_pairs), ("hazards", hazards)]
     builders += [(f"dense_{k}", lambda k=k: dense(k)) for k in range(DENSE_FRAMES)]
+    builders += [("checker_band", checker_band), ("checker_frame", checker_frame), ("dense_reset", dense_reset)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]
     for name, build in builders:
         canvas, pattern, check = build()
