@@ -7,10 +7,10 @@ module madtom_dpa_tb;
   localparam int READ_LEAD = 7;
   localparam int DEADLINE_MARGIN = 48;
   localparam int PHOTON_CYCLES = 2;
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 19;
   localparam int ERROR_LIMIT = 20;
   localparam int SHORT_BANDS = 14;
-  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam longint WATCHDOG_CYCLES = 480000;
   localparam int FIT_PHOTONS = 81;
   localparam int PREFETCH_RUN = 22;
 
@@ -25,6 +25,10 @@ module madtom_dpa_tb;
   localparam int WORKLOAD_SLOT = ADDED_SLOT + DENSE_FRAMES;
   localparam int BLOCKS_SLOT = WORKLOAD_SLOT + 1;
   localparam int RATED_AHEAD = 4;
+
+  // dense frames that the exhaust run plays each after a reset
+  localparam int CHAIN_SLOT = BLOCKS_SLOT + 1;
+  localparam int CHAIN_FRAMES = 3;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
@@ -279,6 +283,8 @@ module madtom_dpa_tb;
   string   first_miss = "";
   longint  frame_photons [int];
   int      dense_words_seen = 0;
+  int      missed_words = 0;
+  bit      word_missed = 0;
   longint  latency_min = 1 << 30;
   longint  latency_max = -(1 << 30);
 
@@ -1224,6 +1230,7 @@ module madtom_dpa_tb;
         word_dense = cnt_dense;
         frame_dense[output_beat / 4] = cnt_dense;
         word_cut = cut_word.exists(current.slot * BEATS + output_beat);
+        word_missed = 0;
         if (cnt_dense) begin
           dense_words_seen++;
           if (!current.stress && !word_cut)
@@ -1268,10 +1275,14 @@ module madtom_dpa_tb;
             row = output_beat / 64;
             column = 4 * (output_beat % 64) + lane;
             if (!(word_cut && in_cut_box(current.slot, row, column))
-                && cnt_data[4 * lane +: 4] != want[4 * lane +: 4])
+                && cnt_data[4 * lane +: 4] != want[4 * lane +: 4]) begin
               error($sformatf("%s row %0d column %0d: count %0d, expected %0d",
                               frame_label(current), row, column, cnt_data[4 * lane +: 4],
                               want[4 * lane +: 4]));
+              if (!word_missed)
+                missed_words++;
+              word_missed = 1;
+            end
           end
         end
       end
@@ -1704,6 +1715,42 @@ module madtom_dpa_tb;
       if (status[STATUS_DENSE] != (dense_words_seen != 0) || status[STATUS_LATE_WRITE] != (late != 0)
           || status[STATUS_FRAMING_ERROR])
         error($sformatf("STATUS is %h after the dense frames", status));
+    endtask
+
+    // Dense frames in which merged droplets keep closing for overflow, each the first frame
+    // after a reset, so that it takes the labels in their order after reset. The noise frame
+    // needs that order to absorb a merged root while its members wait, and it plays first
+    // because the checkerboards can reach the error limit. Flagged words are allowed, and
+    // every other word must hold the model's counts.
+    static task run_chains();
+      int id;
+      logic [31:0] status;
+      logic [31:0] dropped;
+      logic [31:0] cuts;
+      logic [31:0] late;
+
+      for (int slot = CHAIN_SLOT; slot < CHAIN_SLOT + CHAIN_FRAMES; slot++) begin
+        reset_both();
+        dense_words_seen = 0;
+        missed_words = 0;
+        play_frame(slot, 0, id, 1);
+        wait_quiet();
+
+        expect_register(REG_FRAMES_DONE, 1);
+        expect_register(REG_DENSE_WORDS, dense_words_seen, 32'hFFFF, " (words flagged on the bus)");
+        expect_register(REG_FRAMING_ERRORS, 0);
+        csr_read(REG_DROPPED_RUNS, dropped);
+        csr_read(REG_DEADLINE_CUTS, cuts);
+        csr_read(REG_LATE_WRITES, late);
+        $display("%s: flagged words %0d, unflagged words off the model %0d, DROPPED_RUNS %0d, DEADLINE_CUTS %0d, LATE_WRITES %0d",
+                 slot_name[slot], dense_words_seen, missed_words, dropped, cuts, late);
+        if (dropped == 0)
+          expect_overflow_closes();
+        csr_read(REG_STATUS, status);
+        if (status[STATUS_DENSE] != (dense_words_seen != 0) || status[STATUS_LATE_WRITE] != (late != 0)
+            || status[STATUS_FRAMING_ERROR])
+          error($sformatf("STATUS is %h after %s", status, slot_name[slot]));
+      end
     endtask
 
     // Labels held at the end of row 255 and runs started by row 0 of the next frame, in the
@@ -2360,6 +2407,9 @@ module madtom_dpa_tb;
           added.push_back($sformatf("dense_%0d", k));
         added.push_back("workload_0");
         added.push_back("blocks");
+        added.push_back("dense_reset");
+        added.push_back("checker_band");
+        added.push_back("checker_frame");
       end
       default:   ;
     endcase
@@ -2412,6 +2462,7 @@ module madtom_dpa_tb;
         steps::run_frame_boundary();
         steps::run_labels_short();
         steps::run_dense(ADDED_SLOT, DENSE_FRAMES);
+        steps::run_chains();
       end
       "deadline":    steps::run_deadline();
       "config":      steps::run_config();
