@@ -691,9 +691,10 @@ module dpa_label_graph
   // Moves of absorbed roots are pushed in the room that closes use, so that a merge
   // costs its beat no place in the queue. One merged root is gathered at a time, one
   // member of each bank a cycle, and its close waits until every member has moved.
-  // The parent match is registered, so the gather waits a cycle after it takes a root
-  // and after each merge into or of that root, when the match may miss a new member or
-  // still name the root itself.
+  // The parent match is registered, so the gather waits a cycle after it takes a root and
+  // after a merge of that root, when the match still names the root as a member of itself.
+  // A merge into the root leaves the matched members in place, so moves go on, but the
+  // gather does not end in the cycle after it, when the match misses the new members.
   logic [LABELS-1:0] gather_match;
   logic [63:0]       gather_set [2];
   logic [63:0]       gather_one [2];
@@ -701,6 +702,8 @@ module dpa_label_graph
   logic              gather_left [2];
   logic              gather_load;
   logic              gather_joined;
+  logic              gather_taken;
+  logic              joined_before;
   logic [1:0]        move_allow;
   logic [1:0]        move_cap;
   logic [1:0]        moves_offered;
@@ -722,8 +725,11 @@ module dpa_label_graph
       gather_any[p] = gather_set[p] != 64'd0;
     end
     gather_joined = 1'b0;
-    for (int k = 0; k < 2; k++)
-      gather_joined = gather_joined | (absorb_valid[k] && (absorb_target[k] == gather_root || absorb_root[k] == gather_root));
+    gather_taken = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      gather_joined = gather_joined | (absorb_valid[k] && absorb_target[k] == gather_root);
+      gather_taken = gather_taken | (absorb_valid[k] && absorb_root[k] == gather_root);
+    end
   end
 
   // both pools full, from registers
@@ -741,7 +747,7 @@ module dpa_label_graph
   always_comb begin
     closes_offered = 2'(pending_any[0]) + 2'(pending_any[1]);
     closes_first = close_urgent && !gather_marked;
-    move_cap = plenty && !gather_marked ? move_calm : 2'd2;
+    move_cap = plenty && !(close_urgent && gather_marked) ? move_calm : 2'd2;
     moves_offered = 2'(gather_any[0]) + 2'(gather_any[1]);
     if (moves_offered > move_cap)
       moves_offered = move_cap;
@@ -756,7 +762,7 @@ module dpa_label_graph
     scan_allow = closes_first ? close_allow : close_allow - move_count;
     for (int p = 0; p < 2; p++)
       gather_left[p] = move_pick[p] ? (gather_set[p] & ~gather_one[p]) != 64'd0 : gather_any[p];
-    gather_done = gather_ready && !gather_left[0] && !gather_left[1];
+    gather_done = gather_ready && !joined_before && !gather_left[0] && !gather_left[1];
     gather_load = !gather_valid || gather_done || gather_yield;
     for (int i = 0; i < LABELS; i++) begin
       moved[i] = move_pick[i % 2] && gather_one[i % 2][i / 2];
@@ -830,11 +836,13 @@ module dpa_label_graph
     if (rst || decided_rst) begin
       gather_valid <= 1'b0;
       gather_ready <= 1'b0;
+      joined_before <= 1'b0;
       gather_root <= 7'd0;
       gather_marked <= 1'b0;
       gather_yield <= 1'b0;
     end else begin
-      gather_ready <= gather_valid && !gather_load && !gather_joined;
+      gather_ready <= gather_valid && !gather_load && !gather_taken;
+      joined_before <= gather_joined;
       if (gather_load) begin
         gather_valid <= candidate_any;
         gather_root <= candidate_root;

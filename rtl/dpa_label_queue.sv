@@ -414,7 +414,7 @@ module dpa_label_queue
 
   // While labels are plentiful, moves can wait, and the moves in the queue are held to a
   // few so that the beats keep the issue slots. A move at the head issues alone, and one
-  // within a bank takes two cycles. The limits of three moves and ten entries are set by
+  // within a bank takes two cycles. The limits of three moves and ten entries were set by
   // simulation of chains that absorb singles of both banks.
   localparam int CALM_MOVES = 3;
   localparam int CALM_LENGTH = 10;
