@@ -181,7 +181,7 @@ Row 255 has no row below, so a second check closes a root whose latest pixel is 
 
 A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, merged roots among them, once every close that the previous sweep marked has been picked. Each bank picks the closes of droplets of an earlier frame first, then marked closes, then the others. When the queue allows only one close, it goes to the bank whose pick is of the earlier frame or marked, and to bank 0 when both are alike. A close of the frame before therefore never waits behind the closes of a dense frame that follows back to back. A marked merged root is picked once its gather ends. When a sweep finds a marked close still waiting, the queue keeps no reserve for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above), or without the second vector for a root closed by the checker (see Labeling).
 
-A merge pushes no operation in its beat. The absorbed root keeps its table entry and is marked as moving, and the root that absorbed it is marked as merged. The graph gathers one merged root at a time: it compares the parent of every moving label with that root and pushes the move of the lowest such label of each bank, one per bank a cycle, into the same room as the closes. The compare is registered, so the gather waits one cycle after it takes a root, and one cycle after a merge that absorbs that root, which the compare of that cycle still names as a member of itself. A merge into the gathered root leaves its matched members in place, so moves go on, but the gather does not end in the cycle after it, whose compare misses the new members. Moves go before closes, except while a marked close is overdue and the gathered root is neither marked nor of an earlier frame. When no moving label is left, the root is no longer merged. A merged root's close is not picked, so its close follows every move into it in the queue. A root absorbed while its own members wait takes them along, since the merge rewrites their parents, and a move pushed to the old root before that is followed by the old root's own move. The next root to gather is the lowest merged root, taking closed droplets of an earlier frame first, then marked ones, then closed droplets. While a marked close is overdue, the gather of a root that is neither marked nor of an earlier frame gives way to a closed root that is, and its members keep waiting until the root is taken again. A label absorbed into another root is freed once its move has been pushed and no word of the label buffer refers to it. The merges of a sparse row are therefore spread over the following cycles and never cost the beat a place in the queue.
+A merge pushes no operation in its beat. The absorbed root keeps its table entry and is marked as moving, and the root that absorbed it is marked as merged. The graph gathers one merged root at a time: it compares the parent of every moving label with that root and pushes the move of the lowest such label of each bank, one per bank a cycle, into the same room as the closes. The compare is registered, so the gather waits one cycle after it takes a root, and one cycle after a merge that absorbs that root, which the compare of that cycle still names as a member of itself. A merge into the gathered root leaves its matched members in place, so moves go on, but the gather does not end in the cycle after it, whose compare misses the new members. Moves go before closes, except while a marked close is overdue and the gathered root is neither marked nor of an earlier frame. When no moving label is left, the root is no longer merged. A merged root's close is not picked, so its close follows every move into it in the queue. A root absorbed while its own members wait takes them along, since the merge rewrites their parents, and a move pushed to the old root before that is followed by the old root's own move. The next root to gather is the lowest merged root, taking closed droplets of an earlier frame first, then marked ones, then closed droplets. While a marked close is overdue, the gather of a root that is neither marked nor of an earlier frame gives way to a closed root that is marked or of an earlier frame, and its members keep waiting until the root is taken again. A label absorbed into another root is freed once its move has been pushed and no word of the label buffer refers to it. The merges of a sparse row are therefore spread over the following cycles and never cost the beat a place in the queue.
 
 Photon count and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
