@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Row R25 is a failing case of the built labeler. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
+The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Rows R25 to R27 are failing cases of the built labeler. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - Serious
      - A merge pushes no operation in its beat. The label graph pushes the moves of absorbed roots in the room that closes use, one merged root at a time, and holds that root's close until its members have moved. Two segments of a beat that join one droplet make one addition, the fold reaches past moves and closes, the beat keeps a reserve of four places, and a root closed by the checker is freed without waiting for the row's release (specification, Labeling and Closing).
      - ``+test=singles``: the merge_pairs frame (both patterns, every other beat and every beat, the last chaining the singles into droplets that close for overflow), counts equal to the model, no run dropped and no word flagged. ``+test=exhaust``: the dense frames still flag every word that they cut.
+   * - R26
+     - In a frame whose rows 0 to 7 hold a checkerboard at charge 1000 (row plus column even), the droplets of row 0 right of column 176 merge every cycle, close for overflow in row 1 and wait 447 to 455 cycles for the moves of their members, because a merged root was never marked by the sweep and the gather took the lowest merged root first. Words 11 to 15 of row 0 left without cnt_dense and with every count 0. In the first frame after reset of a dense noise frame, a root absorbed in the cycle in which the gather took it was moved onto itself, and its droplet's count was lost from an unflagged word.
+     - Serious
+     - The sweep marks merged roots too, the gather takes marked roots first, and while a marked close is overdue the gather of an unmarked root gives way and a marked root's moves go before closes. A marked merged root is picked as soon as its gather ends. The gather waits a cycle after its root is absorbed, so that the parent compare follows the new parents (specification, Closing).
+     - ``+test=exhaust``: the dense_reset frame first after a reset, then the checker_band and checker_frame frames, every word without cnt_dense equal to the model.
+   * - R27
+     - In a sparse frame (0.004 photons per pixel), a row of 128 one-photon singles on the even columns, chained by single hits on the odd columns of the next row into droplets that close for overflow, dropped 15 runs for want of a label, because every absorbed single and every root closed for overflow waited for the release of the row. A chain of 64 singles followed by two new droplets a beat dropped 6 or 7 runs for want of places in the table queue, which issued about one operation a cycle with moves at its head.
+     - Serious
+     - A label whose latest pixel lies 64 beats back is freed without the row's release. Moves go on while roots merge into the gathered root, and while both pools of free labels are full, the moves in the queue are held to three and the queue to six entries, and the move of an absorbed single-pixel root is pushed in the cycle after its merge while labels are short (specification, Labeling and Closing).
+     - ``+test=singles``: the label_chains frame (five patterns in bands 40 rows apart), counts equal to the model, no run dropped and no word flagged.

@@ -294,6 +294,12 @@ module dpa_label
   logic [6:0]  graph_close_label [2];
   logic [19:0] graph_close_meta [2];
 
+  logic        entry_single [5];
+
+  always_comb
+    for (int e = 0; e < 5; e++)
+      entry_single[e] = entry_count[e] == 5'd1;
+
   dpa_label_graph u_graph (
     .clk               (clk),
     .rst               (rst),
@@ -304,6 +310,7 @@ module dpa_label
     .frame             (frame),
     .entry_valid       (entry_valid),
     .entry_root        (entry_root),
+    .entry_single      (entry_single),
     .port_valid        (port_valid),
     .port_new          (segment_new),
     .port_label        (target_root),

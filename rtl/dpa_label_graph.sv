@@ -12,6 +12,7 @@ module dpa_label_graph
 
   input  logic        entry_valid [5],
   input  logic [6:0]  entry_root [5],
+  input  logic        entry_single [5],
 
   input  logic        port_valid [2],
   input  logic        port_new [2],
@@ -98,6 +99,7 @@ module dpa_label_graph
   logic        decided_port_dense [2];
   logic [4:0]  decided_move_from;
   logic        decided_move_second [5];
+  logic        decided_single [5];
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -111,6 +113,7 @@ module dpa_label_graph
       decided_fate_shut[e] <= fate_shut[e];
       decided_fate_mark[e] <= fate_mark[e];
       decided_move_second[e] <= fate_move[e] == 2'd2;
+      decided_single[e] <= entry_single[e];
     end
     decided_move_from <= move_from;
     for (int s = 0; s < 2; s++) begin
@@ -149,6 +152,8 @@ module dpa_label_graph
   logic       absorb_valid [2];
   logic [6:0] absorb_root [2];
   logic [6:0] absorb_target [2];
+  logic       absorb_single [2];
+  logic       absorb_fast [2];
 
   always_comb begin
     absorb_first = first_of(decided_move_from);
@@ -158,8 +163,11 @@ module dpa_label_graph
     for (int k = 0; k < 2; k++) begin
       absorb_root[k] = 7'd0;
       absorb_target[k] = 7'd0;
+      absorb_single[k] = 1'b0;
     end
     for (int e = 0; e < 5; e++) begin
+      absorb_single[0] = absorb_single[0] | (absorb_first[e] && decided_single[e]);
+      absorb_single[1] = absorb_single[1] | (absorb_second[e] && decided_single[e]);
       if (absorb_first[e]) begin
         absorb_root[0] = absorb_root[0] | decided_entry_root[e];
         absorb_target[0] = absorb_target[0] | decided_port_label[decided_move_second[e] ? 1 : 0];
@@ -479,6 +487,17 @@ module dpa_label_graph
   logic [6:0] check_position [GROUPS];
   logic       last_valid [GROUPS];
   logic [5:0] last_position [GROUPS];
+  logic       pass_valid [GROUPS];
+  logic [6:0] pass_position [GROUPS];
+
+  // Every word that holds a label lies at or before its latest pixel, and the word of a
+  // pixel is looked up three beats before the beat below it is decided. A label whose
+  // latest pixel lies 64 beats back is therefore held by no word still to be read.
+  logic       pass_valid_next;
+  logic [6:0] pass_position_next;
+
+  assign pass_valid_next = advance && coming >= 14'd64;
+  assign pass_position_next = 7'(coming - 14'd64);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_check
     (* keep *)
@@ -487,6 +506,8 @@ module dpa_label_graph
       check_position[g] <= check_position_next;
       last_valid[g] <= last_valid_next;
       last_position[g] <= last_position_next;
+      pass_valid[g] <= pass_valid_next;
+      pass_position[g] <= pass_position_next;
     end
   end
 
@@ -593,7 +614,7 @@ module dpa_label_graph
   logic              release_marked [2];
 
   always_comb begin
-    absorbing = decode(absorb_valid[0], absorb_target[0]) | decode(absorb_valid[1], absorb_target[1]);
+    absorbing = decode(absorb_valid[0] && !absorb_fast[0], absorb_target[0]) | decode(absorb_valid[1] && !absorb_fast[1], absorb_target[1]);
     for (int i = 0; i < LABELS; i++) begin
       arriving[i] = (shut[i] || due[i]) && !fresh[i] && !merged[i] && !absorbing[i];
       old_frame[i] = tag[i] != stamp_frame;
@@ -740,6 +761,36 @@ module dpa_label_graph
         plenty = plenty && pool_valid[p][k];
   end
 
+  // A root of a single pixel has no members, so while labels are short its move is pushed
+  // in the cycle of its merge, ahead of the gather, and its label can be free three cycles
+  // after the beat that absorbed it. A root that the other merge of the beat joins may have
+  // gained members and is left to the gather. Fast moves take only the room of two places,
+  // which the queue has offered from registers, so they never wait for it.
+  logic       fast_slot [2];
+  logic [6:0] fast_source [2];
+  logic [6:0] fast_target [2];
+  logic [1:0] fast_count;
+  logic [1:0] allow_rest;
+  logic       gather_free [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      absorb_fast[k] = absorb_valid[k] && absorb_single[k] && !plenty && close_allow == 2'd2
+                       && !(absorb_valid[1 - k] && absorb_target[1 - k] == absorb_root[k]);
+    if (absorb_fast[0] && absorb_root[0][0] == absorb_root[1][0])
+      absorb_fast[1] = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      logic first_here;
+      first_here = absorb_fast[0] && absorb_root[0][0] == 1'(p);
+      fast_slot[p] = first_here || (absorb_fast[1] && absorb_root[1][0] == 1'(p));
+      fast_source[p] = first_here ? absorb_root[0] : absorb_root[1];
+      fast_target[p] = first_here ? absorb_target[0] : absorb_target[1];
+      gather_free[p] = gather_any[p] && !fast_slot[p];
+    end
+    fast_count = 2'(absorb_fast[0]) + 2'(absorb_fast[1]);
+    allow_rest = close_allow - fast_count;
+  end
+
   // moves go first, unless a marked close is overdue and the gathered root is not marked
   logic closes_first;
   logic [1:0] move_room;
@@ -748,18 +799,18 @@ module dpa_label_graph
     closes_offered = 2'(pending_any[0]) + 2'(pending_any[1]);
     closes_first = close_urgent && !gather_marked;
     move_cap = plenty && !(close_urgent && gather_marked) ? move_calm : 2'd2;
-    moves_offered = 2'(gather_any[0]) + 2'(gather_any[1]);
+    moves_offered = 2'(gather_free[0]) + 2'(gather_free[1]);
     if (moves_offered > move_cap)
       moves_offered = move_cap;
     if (closes_first)
-      move_room = close_allow > closes_offered ? close_allow - closes_offered : 2'd0;
+      move_room = allow_rest > closes_offered ? allow_rest - closes_offered : 2'd0;
     else
-      move_room = close_allow;
+      move_room = allow_rest;
     move_allow = move_room < move_cap ? move_room : move_cap;
-    move_pick[0] = gather_any[0] && move_allow != 2'd0;
-    move_pick[1] = gather_any[1] && move_allow > (move_pick[0] ? 2'd1 : 2'd0);
+    move_pick[0] = gather_free[0] && move_allow != 2'd0;
+    move_pick[1] = gather_free[1] && move_allow > (move_pick[0] ? 2'd1 : 2'd0);
     move_count = 2'(move_pick[0]) + 2'(move_pick[1]);
-    scan_allow = closes_first ? close_allow : close_allow - move_count;
+    scan_allow = closes_first ? allow_rest : allow_rest - move_count;
     for (int p = 0; p < 2; p++)
       gather_left[p] = move_pick[p] ? (gather_set[p] & ~gather_one[p]) != 64'd0 : gather_any[p];
     gather_done = gather_ready && !joined_before && !gather_left[0] && !gather_left[1];
@@ -773,7 +824,7 @@ module dpa_label_graph
   // the number of pushes does not depend on how moves and closes share them
   logic [2:0] offered;
 
-  assign offered = 3'(closes_offered) + 3'(moves_offered);
+  assign offered = 3'(closes_offered) + 3'(moves_offered) + 3'(fast_count);
   assign close_picks = offered < 3'(close_allow) ? offered[1:0] : close_allow;
 
   always_ff @(posedge clk) begin
@@ -781,9 +832,9 @@ module dpa_label_graph
       if (rst || decided_rst)
         move_valid[p] <= 1'b0;
       else
-        move_valid[p] <= move_pick[p];
-      move_source[p] <= {encode(gather_one[p]), 1'(p)};
-      move_target[p] <= gather_root;
+        move_valid[p] <= move_pick[p] || fast_slot[p];
+      move_source[p] <= fast_slot[p] ? fast_source[p] : {encode(gather_one[p]), 1'(p)};
+      move_target[p] <= fast_slot[p] ? fast_target[p] : gather_root;
     end
   end
 
@@ -889,10 +940,13 @@ module dpa_label_graph
       .absorb_valid   (absorb_valid),
       .absorb_root    (absorb_root),
       .absorb_target  (absorb_target),
+      .absorb_fast    (absorb_fast),
       .check_valid    (check_valid[i / 32]),
       .check_position (check_position[i / 32]),
       .last_valid     (last_valid[i / 32]),
       .last_position  (last_position[i / 32]),
+      .pass_valid     (pass_valid[i / 32]),
+      .pass_position  (pass_position[i / 32]),
       .closed         (closed[i]),
       .pending        (pending[i]),
       .pending_next   (node_pending_next),

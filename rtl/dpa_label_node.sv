@@ -27,11 +27,14 @@ module dpa_label_node
   input  logic       absorb_valid [2],
   input  logic [6:0] absorb_root [2],
   input  logic [6:0] absorb_target [2],
+  input  logic       absorb_fast [2],
 
   input  logic       check_valid,
   input  logic [6:0] check_position,
   input  logic       last_valid,
   input  logic [5:0] last_position,
+  input  logic       pass_valid,
+  input  logic [6:0] pass_position,
 
   output logic       closed,
   output logic       pending,
@@ -60,17 +63,21 @@ module dpa_label_node
   logic [6:0] target;
 
   logic       absorbing;
+  logic       slow;
 
+  // a single pixel's root whose move the graph pushes at once never waits as moving
   always_comb begin
     absorb = 1'b0;
     absorbing = 1'b0;
+    slow = 1'b0;
     target = absorb_target[0];
     for (int k = 0; k < 2; k++) begin
       if (absorb_valid[k] && parent == absorb_root[k]) begin
         absorb = 1'b1;
+        slow = !absorb_fast[k];
         target = absorb_target[k];
       end
-      if (absorb_valid[k] && absorb_target[k] == INDEX)
+      if (absorb_valid[k] && !absorb_fast[k] && absorb_target[k] == INDEX)
         absorbing = 1'b1;
     end
   end
@@ -80,27 +87,27 @@ module dpa_label_node
   assign merged_next = !rst && !fresh && ((merged && !gathered) || absorbing);
 
   always_ff @(posedge clk) begin
-    moving <= !rst && !fresh && ((moving && !moved) || (absorb && !member && allocated));
+    moving <= !rst && !fresh && ((moving && !moved) || (absorb && slow && !member && allocated));
     merged <= merged_next;
   end
 
   // A root closes when the checker passes its latest pixel. The row parity keeps the
   // check of beats 62 and 63 of row 254, made after the last row, off the roots of row 255,
   // and the second check matches row 255 only.
-  logic reached;
   logic passed;
 
-  assign reached = (check_valid && {latest_row[0], latest_beat} == check_position)
-                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position);
-  assign due = allocated && !member && !closed && reached;
+  assign due = allocated && !member && !closed
+               && ((check_valid && {latest_row[0], latest_beat} == check_position)
+                   || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
 
-  // a label whose latest pixel the checker has passed is held by no word still to be read
+  // a label whose latest pixel lies 64 beats back is held by no word still to be read
   always_ff @(posedge clk)
-    passed <= !rst && !fresh && !written[0] && !written[1] && (passed || reached);
+    passed <= !rst && !fresh && !written[0] && !written[1]
+              && (passed || (pass_valid && {latest_row[0], latest_beat} == pass_position));
 
   // Retired once no label buffer word still to be read holds it, and a root also waits
-  // until its close is queued. Every word that holds a label whose latest pixel the
-  // checker has passed has been read, so such a label does not wait for the row's release.
+  // until its close is queued. Every word that holds a label whose latest pixel lies 64
+  // beats back has been looked up, so such a label does not wait for the row's release.
   logic retire;
   logic unreferenced;
 

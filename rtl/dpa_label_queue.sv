@@ -414,10 +414,10 @@ module dpa_label_queue
 
   // While labels are plentiful, moves can wait, and the moves in the queue are held to a
   // few so that the beats keep the issue slots. A move at the head issues alone, and one
-  // within a bank takes two cycles. The limits of three moves and ten entries were set by
+  // within a bank takes two cycles. The limits of three moves and six entries were set by
   // simulation of chains that absorb singles of both banks.
   localparam int CALM_MOVES = 3;
-  localparam int CALM_LENGTH = 10;
+  localparam int CALM_LENGTH = 6;
 
   logic [4:0] moves_used;
   logic [1:0] moves_pushed;
