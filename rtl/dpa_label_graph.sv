@@ -488,16 +488,16 @@ module dpa_label_graph
   logic       last_valid [GROUPS];
   logic [5:0] last_position [GROUPS];
   logic       pass_valid [GROUPS];
-  logic [6:0] pass_position [GROUPS];
+  logic [5:0] pass_position [GROUPS];
 
   // Every word that holds a label lies at or before its latest pixel, and the word of a
   // pixel is looked up three beats before the beat below it is decided. A label whose
   // latest pixel lies 64 beats back is therefore held by no word still to be read.
   logic       pass_valid_next;
-  logic [6:0] pass_position_next;
+  logic [5:0] pass_position_next;
 
   assign pass_valid_next = advance && coming >= 14'd64;
-  assign pass_position_next = 7'(coming - 14'd64);
+  assign pass_position_next = beat;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_check
     (* keep *)

@@ -34,7 +34,7 @@ module dpa_label_node
   input  logic       last_valid,
   input  logic [5:0] last_position,
   input  logic       pass_valid,
-  input  logic [6:0] pass_position,
+  input  logic [5:0] pass_position,
 
   output logic       closed,
   output logic       pending,
@@ -100,10 +100,12 @@ module dpa_label_node
                && ((check_valid && {latest_row[0], latest_beat} == check_position)
                    || (last_valid && latest_row == 8'd255 && latest_beat == last_position));
 
-  // a label whose latest pixel lies 64 beats back is held by no word still to be read
+  // A label whose latest pixel lies 64 beats back is held by no word still to be read.
+  // The check that follows a write first meets the beat of the latest pixel one row on,
+  // so the beat alone is compared.
   always_ff @(posedge clk)
     passed <= !rst && !fresh && !written[0] && !written[1]
-              && (passed || (pass_valid && {latest_row[0], latest_beat} == pass_position));
+              && (passed || (pass_valid && latest_beat == pass_position));
 
   // Retired once no label buffer word still to be read holds it, and a root also waits
   // until its close is queued. Every word that holds a label whose latest pixel lies 64
