@@ -11,7 +11,7 @@ The RTL at the head is ahead of the last signed-off release. It mends four fault
 - A label whose latest pixel lies 64 beats back retires without the release of its row, and while labels are short, the move of an absorbed single-pixel root is pushed in the cycle after its merge, so a row of 128 singles chained by the next row finds a label after every overflow close.
 - Moves go on while roots merge into the gathered root, and while labels are plentiful, the queue takes a move only while it holds fewer than three moves and six entries, so a chain of singles followed by two new droplets a beat drops nothing.
 
-The label_chains frame of ``+test=singles`` and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6 and pass at the head (runs/runs.rst, Labeler faults of release 1.6). CI on a clean clone of 06efe1a (the RTL of 5bf5ebf) with an empty HOME passed every step in 1,629 s: design, bench (17 of 17 items, the runs 73 s in all), coverage (99.66% of lines, 99.24% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of 0de323c. Synthesis of 5bf5ebf gives 149,752 cells, 248 under the 150,000 that sign-off allows (0de323c gave 150,477). The dense frames of ``+test=exhaust`` flag 15,869 words with DROPPED_RUNS 31, against 20,017 and 46 on release 1.6. The layout of 5bf5ebf, in a clean clone by ``make route THREADS=4 LATE_THREADS=8``, reached repair on global-route parasitics at +8.4 ps setup and +9.1 ps hold at FF (repair-16), but global route left 1,364 overflows (grt-24, against 21 on release 1.6), and its detailed route had not finished when this was written.
+The label_chains frame of ``+test=singles`` and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6 and pass at the head (runs/runs.rst, Labeler faults of release 1.6). CI on a clean clone of 06efe1a (the RTL of 5bf5ebf) with an empty HOME passed every step in 1,629 s: design, bench (17 of 17 items, the runs 73 s in all), coverage (99.66% of lines, 99.24% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of 0de323c. Synthesis of 5bf5ebf gives 149,752 cells, 248 under the 150,000 that sign-off allows (0de323c gave 150,477). The dense frames of ``+test=exhaust`` flag 15,869 words with DROPPED_RUNS 31, against 20,017 and 46 on release 1.6. The layout of 5bf5ebf, in a clean clone by ``make route THREADS=4 LATE_THREADS=8``, reached repair on global-route parasitics at +8.4 ps setup and +9.1 ps hold at FF (repair-16), but global route left 1,364 overflows (grt-24, against 21 on release 1.6), and its detailed route had finished only its first pass, with 63,493 violations (route-20), when this was written.
 
 Release 1.6 is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run 2026-12-28-signoff-14), on the routed, filled GDS of route-19 and eco-16, from the RTL of f120d14. Setup at SS is +10.0 ps and the closest hold is +5.0 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.8 mW) and IR drop (0.65%) pass. The own four-state check now passes on the routed netlist too (four-state-11). The figures of the table below are those of release 1.6 unless a row names another run.
 
