@@ -1098,6 +1098,63 @@ def label_chains():
                     "for overflow, three of them followed by two new droplets a beat"), check
 
 
+# The bands of rows 180 and 181 and of rows 40 and 41 of label_chains, each alone in a frame,
+# which the bench plays at every start cycle modulo 32.
+
+def chain_a():
+    seed = 3300
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+    half = COLUMNS // 2
+    for column in range(0, half, 2):
+        canvas.hit(180, column, rng.randint(950, 1050), ("chain", 180))
+    for column in range(1, half, 2):
+        canvas.hit(181, column, rng.randint(101, 160), ("chain", 180))
+    for beat in range(half // 4, COLUMNS // 4):
+        for column in (4 * beat, 4 * beat + 2):
+            canvas.hit(181, column, rng.randint(101, 160), ("chain", 180))
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        assert sorted(groups) == [("chain", 180)]
+        droplets = groups[("chain", 180)]
+        assert {row for droplet in droplets for row, _ in droplet.pixels} == {180, 181}
+        assert result.overflow_closes == 14
+        assert max(droplet.size for droplet in droplets) == 16
+        fresh = [s for s in result.segments if s.row == 181 and s.first > half]
+        assert len(fresh) == half // 2 - 1 and all(s.outcome == "new" for s in fresh)
+        photons = sum(droplet.photons for droplet in result.droplets)
+        assert photons < 0.01 * ROWS * COLUMNS
+
+    return canvas, (f"seed {seed}, 64 singles on row 180 chained by row 181 into droplets that close "
+                    "for overflow, then two new droplets a beat"), check
+
+
+def chain_b():
+    seed = 3301
+    rng = random.Random(seed)
+    canvas = Canvas(MERGE)
+    for column in range(0, COLUMNS, 2):
+        canvas.hit(40, column, rng.randint(950, 1050), ("odd", 40))
+    for column in range(1, COLUMNS, 2):
+        canvas.hit(41, column, rng.randint(950, 1050), ("odd", 40))
+
+    def check(result):
+        groups = droplets_by_group(canvas, result)
+        assert sorted(groups) == [("odd", 40)]
+        droplets = groups[("odd", 40)]
+        assert {row for droplet in droplets for row, _ in droplet.pixels} == {40, 41}
+        assert result.overflow_closes == 28
+        assert max(droplet.size for droplet in droplets) == 16
+        joins = [s for s in result.segments if s.row == 41]
+        assert len(joins) == COLUMNS // 2 and all(s.outcome in ("merge", "overflow") for s in joins)
+        photons = sum(droplet.photons for droplet in result.droplets)
+        assert photons < 0.01 * ROWS * COLUMNS
+
+    return canvas, (f"seed {seed}, 128 singles on row 40 chained by a one-photon hit on every odd column "
+                    "of row 41 into droplets that close for overflow"), check
+
+
 # four hazards in one frame at T = 100
 
 # Rows 0 to 63 hold vertical droplets on every even column, rows 65 to 127 boxes over 5 words
@@ -1381,7 +1438,7 @@ def main():
                  ("edges_a", edges_a), ("edges_b", edges_b), ("exhaust", exhaust), ("deadline", deadline),
                  ("config_a", config_a), ("config_b", config_b)]
     builders += [("merge_rate", merge_rate), ("fold", fold), ("merge_pairs", merge_pairs), ("hazards", hazards)]
-    builders += [("label_chains", label_chains)]
+    builders += [("label_chains", label_chains), ("chain_a", chain_a), ("chain_b", chain_b)]
     builders += [(f"dense_{k}", lambda k=k: dense(k)) for k in range(DENSE_FRAMES)]
     builders += [("checker_band", checker_band), ("checker_frame", checker_frame), ("dense_reset", dense_reset)]
     builders += [(f"random_{k}", lambda k=k: random_frame(k)) for k in range(4)]

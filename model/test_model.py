@@ -177,7 +177,7 @@ def test_case_counts_are_current():
 
     cases = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     names = sorted(name[:-len(".frame")] for name in os.listdir(cases) if name.endswith(".frame"))
-    assert len(names) == 31
+    assert len(names) == 33
     for name in names:
         frame, config = read_frame(os.path.join(cases, name + ".frame"))
         with open(os.path.join(cases, name + ".counts")) as handle:

@@ -30,6 +30,12 @@ module madtom_dpa_tb;
   localparam int CHAIN_SLOT = BLOCKS_SLOT + 1;
   localparam int CHAIN_FRAMES = 3;
 
+  // The labeler sweeps its waiting closes every 32 cycles, so the singles run plays its chain
+  // frames at every start cycle modulo 32.
+  localparam int PHASES = 32;
+  localparam int PHASE_SLOT = ADDED_SLOT + 3;
+  localparam int PHASE_CASES = 3;
+
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PARAMS = 8'h04;
   localparam logic [7:0] REG_CONTROL = 8'h08;
@@ -252,6 +258,7 @@ module madtom_dpa_tb;
   int       drive_id = -1;
   int       drive_beat = 0;
   int       last_started = -1;
+  longint   start_cycle [int];
   int       idle_run = 1 << 20;
   int       next_id = 0;
 
@@ -1648,28 +1655,70 @@ module madtom_dpa_tb;
       expect_register(REG_LATE_WRITES, 0);
     endtask
 
-    // A frame within the rated load, played on its own after the counters are cleared, in which
-    // no run may be dropped and no word flagged.
-    static task run_sparse_frame(input int slot);
-      int id;
+    // A frame within the rated load, played at every start cycle modulo 32 after the counters
+    // are cleared. Each frame follows the last after one idle cycle, and a frame is 16,384
+    // beats, so the start cycle moves on by one. No frame may drop a run or flag a word.
+    static task run_phases(input int slot);
+      int ids [PHASES];
+      bit covered [PHASES];
+      int residue;
+      int runs;
+      int words;
+      int flagged_before;
       logic [31:0] dropped;
+      logic [31:0] dropped_before;
+      string missed;
+      string uncovered;
 
       csr_write(REG_STATUS_CLEAR, 32'd1);
       dense_words_seen = 0;
-      play_frame(slot, 0, id);
+      flagged_before = 0;
+      dropped_before = 0;
+      missed = "";
+
+      // stress frames, so that a flagged word is reported once per frame below
+      play_frame(slot, 0, ids[0], 1);
+      for (int phase = 1; phase < PHASES; phase++)
+        ids[phase] = queue_frame(slot, 1, 1, 1);
+
+      for (int phase = 0; phase < PHASES; phase++) begin
+
+        // DROPPED_RUNS is read while the next frame is in its first rows, which hold no hits
+        if (phase + 1 < PHASES)
+          wait_started(ids[phase + 1]);
+        else
+          wait_quiet();
+        csr_read(REG_DROPPED_RUNS, dropped);
+        runs = int'(dropped) - int'(dropped_before);
+        dropped_before = dropped;
+
+        wait_output_beat(ids[phase], BEATS);
+        words = dense_words_seen - flagged_before;
+        flagged_before = dense_words_seen;
+
+        residue = int'(start_cycle[ids[phase]] % PHASES);
+        covered[residue] = 1;
+        $display("%s start residue %0d: DROPPED_RUNS %0d, %0d words flagged", slot_name[slot], residue,
+                 runs, words);
+        if (runs != 0 || words != 0)
+          missed = {missed, $sformatf(" %0d (%0d runs, %0d words)", residue, runs, words)};
+      end
       wait_quiet();
 
-      csr_read(REG_DROPPED_RUNS, dropped);
-      $display("%s: DROPPED_RUNS %0d, %0d words flagged", slot_name[slot], dropped, dense_words_seen);
-      if (dropped != 0)
-        error($sformatf("%s: DROPPED_RUNS is %0d, expected 0", slot_name[slot], dropped));
-      if (dense_words_seen != 0)
-        error($sformatf("%s: %0d words flagged, expected none", slot_name[slot], dense_words_seen));
-      expect_register(REG_FRAMES_DONE, 1);
-      expect_register(REG_DENSE_WORDS, 0);
+      uncovered = "";
+      for (int phase = 0; phase < PHASES; phase++)
+        if (!covered[phase])
+          uncovered = {uncovered, $sformatf(" %0d", phase)};
+      if (uncovered != "")
+        error($sformatf("%s: no frame started at residues%s", slot_name[slot], uncovered));
+      if (missed != "")
+        error($sformatf("%s: runs dropped or words flagged at start residues%s", slot_name[slot], missed));
+      expect_register(REG_FRAMES_DONE, PHASES);
+      expect_register(REG_DENSE_WORDS, dense_words_seen, 32'hFFFF, " (words flagged on the bus)");
       expect_register(REG_DEADLINE_CUTS, 0);
       expect_register(REG_LATE_WRITES, 0);
-      expect_overflow_closes();
+      if (dropped == 0)
+        expect_overflow_closes();
     endtask
 
     static task run_deadline();
@@ -2255,9 +2304,12 @@ module madtom_dpa_tb;
 
   endclass
 
-  // watchdog
+  // watchdog, whose limit the run selection sets at time 0
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+
   initial begin
-    #(WATCHDOG_CYCLES * core_period);
+    #1;
+    #(watchdog_cycles * core_period);
     steps::finish_fail("watchdog expired");
   end
 
@@ -2270,6 +2322,7 @@ module madtom_dpa_tb;
       drive_id = active.id;
       drive_beat = 0;
       last_started = active.id;
+      start_cycle[active.id] = core_cycle;
       if (active.kind == KIND_FRAME && active.taken) begin
         expected.push_back('{id: active.id, slot: active.slot, alt_slot: active.alt_slot,
                              stress: active.stress, start: core_cycle});
@@ -2425,7 +2478,10 @@ module madtom_dpa_tb;
     foreach (names[index])
       steps::load_case(names[index], index);
     case (test)
-      "singles": added = '{"merge_rate", "fold", "merge_pairs", "label_chains"};
+      "singles": begin
+        added = '{"merge_rate", "fold", "merge_pairs", "label_chains", "chain_a", "chain_b"};
+        watchdog_cycles += PHASE_CASES * PHASES * (BEATS + 1);
+      end
       "exhaust": begin
         for (int k = 0; k < DENSE_FRAMES; k++)
           added.push_back($sformatf("dense_%0d", k));
@@ -2480,7 +2536,8 @@ module madtom_dpa_tb;
       "shapes":      steps::run_pair(0);
       "singles":     begin
         steps::run_slots('{0, 1, 2, 3, ADDED_SLOT, ADDED_SLOT + 1, ADDED_SLOT + 2});
-        steps::run_sparse_frame(ADDED_SLOT + 3);
+        for (int slot = PHASE_SLOT; slot < PHASE_SLOT + PHASE_CASES; slot++)
+          steps::run_phases(slot);
       end
       "blocks":      steps::run_frames(4);
       "frame_edges": steps::run_frame_edges();
