@@ -285,8 +285,10 @@ module dpa_label
   // label graph
   logic [1:0]  close_allow;
   logic [1:0]  move_calm;
+  logic [1:0]  move_space;
   logic [1:0]  close_picks;
   logic        close_urgent;
+  logic        close_late;
   logic        move_valid [2];
   logic [6:0]  move_source [2];
   logic [6:0]  move_target [2];
@@ -326,6 +328,7 @@ module dpa_label
     .move_from         (move_from),
     .close_allow       (close_allow),
     .move_calm         (move_calm),
+    .move_space        (move_space),
     .free_first        (free_first),
     .free_second       (free_second),
     .free_first_label  (free_first_label),
@@ -342,6 +345,7 @@ module dpa_label
     .move_target       (move_target),
     .close_picks       (close_picks),
     .close_urgent      (close_urgent),
+    .close_late        (close_late),
     .close_valid       (graph_close_valid),
     .close_label       (graph_close_label),
     .close_meta        (graph_close_meta),
@@ -382,8 +386,10 @@ module dpa_label
     .close_meta    (graph_close_meta),
     .close_picks   (close_picks),
     .close_urgent  (close_urgent),
+    .close_late    (close_late),
     .close_allow   (close_allow),
     .move_calm     (move_calm),
+    .move_space    (move_space),
     .room          (room),
     .pops          (pops),
     .issue_valid   (issue_valid),

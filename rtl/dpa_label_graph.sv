@@ -30,6 +30,7 @@ module dpa_label_graph
 
   input  logic [1:0]  close_allow,
   input  logic [1:0]  move_calm,
+  input  logic [1:0]  move_space,
 
   output logic        free_first [2],
   output logic        free_second [2],
@@ -50,6 +51,7 @@ module dpa_label_graph
 
   output logic [1:0]  close_picks,
   output logic        close_urgent,
+  output logic        close_late,
   output logic        close_valid [2],
   output logic [6:0]  close_label [2],
   output logic [19:0] close_meta [2],
@@ -512,10 +514,11 @@ module dpa_label_graph
   end
 
   // A sweep every 32 cycles marks the closes that wait, merged roots among them, once every
-  // close it marked before has been picked. Marked closes are picked and gathered first, and
-  // when a sweep finds one of them still waiting, closes and the moves of a marked root take
-  // any free place in the queue until all of them are picked. This bounds how long a close
-  // waits under steady beats.
+  // close it marked before has been picked. Marked closes are picked and gathered first.
+  // When a sweep finds one of them still waiting, closes keep only the beat's two places
+  // in the queue, and when the next sweep still finds one, closes and moves take any free
+  // place until all of them are picked. This bounds how long a close waits under steady
+  // beats, while a beat of a sparse row keeps its places.
   localparam int SWEEP = 32;
 
   logic [LABELS-1:0] pending_next;
@@ -547,12 +550,14 @@ module dpa_label_graph
       sweep_count <= 5'd0;
       marked <= '0;
       close_urgent <= 1'b0;
+      close_late <= 1'b0;
       marked_any[0] <= 1'b0;
       marked_any[1] <= 1'b0;
     end else begin
       sweep_count <= sweep_count + 5'd1;
       marked <= marked_next;
       close_urgent <= (close_urgent || sweep) && marked_left;
+      close_late <= (close_late || (sweep && close_urgent)) && marked_left;
       for (int p = 0; p < 2; p++)
         marked_any[p] <= (sweep && !marked_left) ? pending_any_next[p] : marked_any_next[p];
     end
@@ -764,8 +769,8 @@ module dpa_label_graph
   // A root of a single pixel has no members, so while labels are short its move is pushed
   // in the cycle of its merge, ahead of the gather, and its label can be free three cycles
   // after the beat that absorbed it. A root that the other merge of the beat joins may have
-  // gained members and is left to the gather. Fast moves take only the room of two places,
-  // which the queue has offered from registers, so they never wait for it.
+  // gained members and is left to the gather. Fast moves are pushed only while the queue
+  // offers two moves from registers, so they never wait for room.
   logic       fast_slot [2];
   logic [6:0] fast_source [2];
   logic [6:0] fast_target [2];
@@ -775,7 +780,7 @@ module dpa_label_graph
 
   always_comb begin
     for (int k = 0; k < 2; k++)
-      absorb_fast[k] = absorb_valid[k] && absorb_single[k] && !plenty && close_allow == 2'd2
+      absorb_fast[k] = absorb_valid[k] && absorb_single[k] && !plenty && move_space == 2'd2
                        && !(absorb_valid[1 - k] && absorb_target[1 - k] == absorb_root[k]);
     if (absorb_fast[0] && absorb_root[0][0] == absorb_root[1][0])
       absorb_fast[1] = 1'b0;
@@ -791,14 +796,15 @@ module dpa_label_graph
     allow_rest = close_allow - fast_count;
   end
 
-  // moves go first, unless a marked close is overdue and the gathered root is not marked
+  // Moves go first, unless a marked close is overdue and the gathered root is not marked.
+  // The fast moves of this cycle count against the queue's move limit.
   logic closes_first;
   logic [1:0] move_room;
 
   always_comb begin
     closes_offered = 2'(pending_any[0]) + 2'(pending_any[1]);
     closes_first = close_urgent && !gather_marked;
-    move_cap = plenty && !(close_urgent && gather_marked) ? move_calm : 2'd2;
+    move_cap = (plenty && !(close_urgent && gather_marked) ? move_calm : move_space) - fast_count;
     moves_offered = 2'(gather_free[0]) + 2'(gather_free[1]);
     if (moves_offered > move_cap)
       moves_offered = move_cap;

@@ -18,9 +18,11 @@ module dpa_label_queue
   input  logic [19:0] close_meta [2],
   input  logic [1:0]  close_picks,
   input  logic        close_urgent,
+  input  logic        close_late,
 
   output logic [1:0]  close_allow,
   output logic [1:0]  move_calm,
+  output logic [1:0]  move_space,
   output logic [4:0]  room,
   output logic [1:0]  pops,
 
@@ -224,8 +226,9 @@ module dpa_label_queue
 
   // Room is counted from registers, and the operations that issue this cycle from the head
   // and the second entry are added at the end of the admission test. Operations of the
-  // beat decided now and closes picked now are pushed next cycle. Closes take the places
-  // that leave three for the beat, and any free place once a close is overdue.
+  // beat decided now and closes picked now are pushed next cycle. Closes leave four places
+  // for the beat, two while a marked close is overdue, since a beat needs at most two, and
+  // none once it is still waiting at the sweep after that.
   // The closes are allowed from the pushes before the fold, which keeps the fold's label
   // compare off the scanner's pick, at the cost of one place in the cycle of a fold.
   logic [4:0] space;
@@ -241,7 +244,7 @@ module dpa_label_queue
     space = 5'd16 - used - {1'b0, pushes};
     unfolded = 6'd16 - {1'b0, used} - {1'b0, offered};
     space_unfolded = unfolded[5] ? 5'd0 : unfolded[4:0];
-    reserve = close_urgent ? 5'd0 : 5'd4;
+    reserve = close_late ? 5'd0 : close_urgent ? 5'd2 : 5'd4;
     if (space_unfolded >= reserve + 5'd2)
       close_allow = 2'd2;
     else if (space_unfolded == reserve + 5'd1)
@@ -412,10 +415,12 @@ module dpa_label_queue
       move_phase <= move_phase_next;
   end
 
-  // While labels are plentiful, moves can wait, and the moves in the queue are held to a
-  // few so that the beats keep the issue slots. A move at the head issues alone, and one
-  // within a bank takes two cycles. The limits of three moves and six entries were set by
-  // simulation of chains that absorb singles of both banks.
+  // A move at the head issues alone, and one within a bank takes two cycles, so while
+  // beats push two operations a cycle, each queued move can cost them up to three places
+  // before it issues. A move is pushed only while, beyond its own place, two places stay
+  // free for the beat and three for every move queued, this one included. While labels are
+  // plentiful, moves can wait, and they are also held to three moves and six entries, limits
+  // set by simulation of chains that absorb singles of both banks.
   localparam int CALM_MOVES = 3;
   localparam int CALM_LENGTH = 6;
 
@@ -424,6 +429,7 @@ module dpa_label_queue
   logic       move_issued;
   logic [4:0] moves_ahead;
   logic [4:0] length_ahead;
+  logic [6:0] move_reserve;
 
   assign moves_pushed = 2'(move_valid[0]) + 2'(move_valid[1]);
   assign move_issued = used != 5'd0 && first_kind == KIND_MOVE && pops != 2'd0;
@@ -444,6 +450,13 @@ module dpa_label_queue
       move_calm = 2'd1;
     else
       move_calm = 2'd2;
+    move_reserve = close_late ? 7'd0 : 7'd5 + 7'd3 * {2'b00, moves_ahead};
+    if ({2'b00, space_unfolded} >= move_reserve + (close_late ? 7'd2 : 7'd5))
+      move_space = 2'd2;
+    else if ({2'b00, space_unfolded} >= move_reserve + 7'd1)
+      move_space = 2'd1;
+    else
+      move_space = 2'd0;
   end
 
 endmodule
