@@ -83,7 +83,20 @@ set stream [open $constraints w]
 puts $stream "set_driving_cell $buffer_cell"
 puts $stream "set_load 3.898"
 close $stream
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period
+# The flow's speed script without its buffering step. Placement removes every
+# synthesis buffer before it places, so buffers added here would never reach the layout.
+set stream [open $::env(FLOW_HOME)/scripts/abc_speed.script]
+set speed_script [split [read $stream] "\n"]
+close $stream
+set buffering [lsearch -all -regexp $speed_script {^buffer\M}]
+if {[llength $buffering] != 1} {
+  error "abc_speed.script: expected one buffer step, found [llength $buffering]"
+}
+set abc_script $build/abc.script
+set stream [open $abc_script w]
+puts $stream [join [lreplace $speed_script $buffering $buffering] "\n"]
+close $stream
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $constraints -D $clock_period
 
 # netlist clean-up
 yosys cd $labeler
