@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Rows R25 to R27 are failing cases of the built labeler. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
+The plan was reviewed against the hand-off sheet before design work started, and again once its cases had been worked through the specification. Rows R19 to R24 come from a review of the changed plan (3 engines, port registers, the frame boundary and the reworked grid), made from the hand-off sheet, the specification and the interface alone. Rows R25 to R28 are failing cases of the built labeler. Each row gives a failing case that was shown on the plan, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. Runs are named by their plusargs (for example ``+test=singles``) and flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -146,4 +146,9 @@ The plan was reviewed against the hand-off sheet before design work started, and
      - In a sparse frame (0.004 photons per pixel), a row of 128 one-photon singles on the even columns, chained by single hits on the odd columns of the next row into droplets that close for overflow, dropped 15 runs for want of a label, because every absorbed single and every root closed for overflow waited for the release of the row. A chain of 64 singles followed by two new droplets a beat dropped 6 or 7 runs for want of places in the table queue, which issued about one operation a cycle with moves at its head.
      - Serious
      - A label whose latest pixel lies 64 beats back is freed without the row's release. Moves go on while roots merge into the gathered root, and while both pools of free labels are full, the moves in the queue are held to three and the queue to six entries, and the move of an absorbed single-pixel root is pushed in the cycle after its merge while labels are short (specification, Labeling and Closing).
-     - ``+test=singles``: the label_chains frame (five patterns in bands 40 rows apart), counts equal to the model, no run dropped and no word flagged.
+     - ``+test=singles``: the label_chains frame (five patterns in bands 40 rows apart), played at all 32 start cycles modulo the sweep (see R28), counts equal to the model, no run dropped and no word flagged.
+   * - R28
+     - The label_chains frame, and a chain of 64 singles followed by two new droplets a beat (chain_a) or 128 singles chained by single hits on every odd column (chain_b) in frames of their own, dropped up to 13 runs when the frame started at about half of the 32 cycles of the sweep's period (17, 16 and 6 of 32). With moves at its head the queue issued about one operation a cycle while such a row pushes two, so queued moves left a backlog. A sweep then found a marked close waiting, the queue kept no places for the beat, and moves and closes filled it while labels were free.
+     - Serious
+     - A move is pushed only while, beyond its own place, two places stay free for the beat and three for every move in the queue. While a marked close is overdue, closes keep the beat's two places, and only when the next sweep still finds one waiting do closes and moves take any free place (specification, Labeling and Closing). This is shown by simulation and is not a bound: closes at the head with a same-bank next entry, and additions to roots of one bank, are not covered by the reserve.
+     - ``+test=singles``: label_chains, chain_a and chain_b, each played 32 times one idle cycle apart so that the start cycles cover every residue modulo 32, with no run dropped, no word flagged and counts equal to the model.

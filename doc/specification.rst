@@ -164,7 +164,7 @@ A droplet holds at most 16 pixels of 16 bits, so the charge never passes 20 bits
 
 One bank updates a root at most once a cycle, but a droplet that grows by a segment every beat would take one cycle of its bank every beat, and its moves would then find no cycle of that bank. The first addition that a beat pushes is therefore folded into the last addition pushed before it when both go to the same label and at least two entries stand ahead of the earlier one, so that the earlier one cannot issue in that cycle. The fold reaches past any moves and closes pushed after the earlier addition. This is safe because a label gains no addition after its move or close has been pushed, and a label that is taken again starts with a first operation, which never folds. The fold combines the two entries as the table would and keeps the older operation's place and its first-operation mark, which gives the same entry because the combine is commutative and associative. The fold works on a copy of the last pushed entry with a combine of its own, so the table loop is unchanged, and each queue entry holds an addition as a full 64-bit entry rather than as the segment's record.
 
-The queue's room is counted from registers, and the operations that issue in the same cycle are added only at the end of the admission test. A beat is admitted when one operation per segment fits. Moves and closes are pushed only while four places stay free for the beat, whatever the number of free labels, so that a beat finds room behind a burst of moves. The reserve keeps the beat's room but not its rate of issue, because a move at the head issues alone and a move within one bank takes two cycles. While both pools of free labels are full, moves can wait, so a move is pushed only while fewer than three moves and six entries are in the queue or being pushed. These limits are not derived. They were set by simulation of a chain of singles of both banks followed by two new droplets a beat, against the dense frames of the testbench, where lower limits hold moves back until their closes are overdue. While a marked close is overdue, a gather of a root that is marked or of an earlier frame (see Closing) is not held to them. This reserve is counted from the pushes before the fold, so a fold costs a close one place in its cycle. While a close that one sweep marked is still waiting at the next sweep (see Closing), the reserve is 0 and closes take any free place, because steady beats could otherwise hold them back without bound. A beat that then finds no room is dropped.
+The queue's room is counted from registers, and the operations that issue in the same cycle are added only at the end of the admission test. A beat is admitted when one operation per segment fits. Closes are pushed only while four places stay free for the beat, whatever the number of free labels. Moves are held to the queue's rate of issue as well as its room. A move at the head issues alone and a move within one bank takes two cycles, so while beats push two operations a cycle, each move in the queue can cost them up to three places before it issues. A move is therefore pushed only while, beyond its own place, two places stay free for the beat and three for every move in the queue or being pushed, this one included. While both pools of free labels are full, moves can wait, and a move is also pushed only while fewer than three moves and six entries are in the queue or being pushed. These two limits are not derived. They were set by simulation of a chain of singles of both banks followed by two new droplets a beat, against the dense frames of the testbench, where lower limits hold moves back until their closes are overdue. While a marked close is overdue, a gather of a root that is marked or of an earlier frame (see Closing) is not held to them. The places are counted from the pushes before the fold, so a fold costs a close or a move one place in its cycle. While a close that one sweep marked is still waiting at the next sweep (see Closing), closes keep two places for the beat, which is all that a beat needs. If a marked close is still waiting at the sweep after that, closes and moves take any free place, because steady beats could otherwise hold them back without bound, and a beat that then finds no room is dropped. The reserve for moves does not cover closes at the head whose next entry uses the same bank, nor additions of one beat to roots of one bank, which also issue one a cycle. No frame of the testbench within the rated load drops a run at any of the 32 start cycles modulo the sweep, but this is a result of simulation, not a bound.
 
 Each bank runs a pipeline of four stages: issue, read, combine and write. The read data is registered before the combine, so the only loop is the combine's result forwarded to the next operation on the same label. An operation issued one cycle after a write to its label takes that write's result at the combine, and one issued two or three cycles after takes it at the read stage from the result register or from its copy of the cycle before, with the selects computed at issue. The combine is a 20-bit prefix adder, the peak comparison with its tie break by raster order, and the column minimum and maximum.
 
@@ -179,9 +179,9 @@ A close checker trails the labeling position by two beats. A root whose latest p
 
 Row 255 has no row below, so a second check closes a root whose latest pixel is at beat p of row 255 when the labeling position reaches beat p + 5 of that row. The droplet holds at most 16 pixels, so its pixels in row 254 lie at most 15 columns right of its latest pixel, and a later segment of row 255 can join it only through those pixels or through its own left pixel, which it does within 4 beats. After the last beat the checker makes a pass of 5 cycles on its own counter, which overlaps row 0 of a following frame. The first check takes beats 62 and 63 of row 254 in its first two cycles, and the second check takes beats 59 to 63 of row 255. The closes of row 255 thus fall due in column order, as inside a frame, which the direct count-map writes of the close lanes rely on. The first check compares the row parity and the beat of each root's latest pixel, and the pass ends while row 0 of a following frame is at its fifth beat. The second check matches row 255 only, so the pass never matches a label of the next frame.
 
-A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, merged roots among them, once every close that the previous sweep marked has been picked. Each bank picks the closes of droplets of an earlier frame first, then marked closes, then the others. When the queue allows only one close, it goes to the bank whose pick is of the earlier frame or marked, and to bank 0 when both are alike. A close of the frame before therefore never waits behind the closes of a dense frame that follows back to back. A marked merged root is picked once its gather ends. When a sweep finds a marked close still waiting, the queue keeps no reserve for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above), or without the second vector for a label whose latest pixel lies 64 beats back (see Labeling).
+A decided close marks the root closed in the label graph. A scanner then pushes closes into the table queue, one per bank a cycle, in the room that the queue allows, the lowest waiting label of each bank first. Every 32 cycles a sweep marks all waiting closes, merged roots among them, once every close that the previous sweep marked has been picked. Each bank picks the closes of droplets of an earlier frame first, then marked closes, then the others. When the queue allows only one close, it goes to the bank whose pick is of the earlier frame or marked, and to bank 0 when both are alike. A close of the frame before therefore never waits behind the closes of a dense frame that follows back to back. A marked merged root is picked once its gather ends. When a sweep finds a marked close still waiting, closes keep only the beat's two places in the queue, and when the next sweep still finds one, the queue keeps no places for the beat until every marked close has been picked (see Labeling). This bounds the wait of a close under steady beats. A close is issued after every earlier operation on its root, because the queue is in order and a side read waits for the writes still in flight. A label is freed when its root's close has been pushed and no word of the label buffer that is still to be read refers to it, which two bit vectors track (labels written in the current row and in the row above), or without the second vector for a label whose latest pixel lies 64 beats back (see Labeling).
 
-A merge pushes no operation in its beat. The absorbed root keeps its table entry and is marked as moving, and the root that absorbed it is marked as merged. The graph gathers one merged root at a time: it compares the parent of every moving label with that root and pushes the move of the lowest such label of each bank, one per bank a cycle, into the same room as the closes. The compare is registered, so the gather waits one cycle after it takes a root, and one cycle after a merge that absorbs that root, which the compare of that cycle still names as a member of itself. A merge into the gathered root leaves its matched members in place, so moves go on, but the gather does not end in the cycle after it, whose compare misses the new members. Moves go before closes, except while a marked close is overdue and the gathered root is neither marked nor of an earlier frame. When no moving label is left, the root is no longer merged. A merged root's close is not picked, so its close follows every move into it in the queue. A root absorbed while its own members wait takes them along, since the merge rewrites their parents, and a move pushed to the old root before that is followed by the old root's own move. The next root to gather is the lowest merged root, taking closed droplets of an earlier frame first, then marked ones, then closed droplets. While a marked close is overdue, the gather of a root that is neither marked nor of an earlier frame gives way to a closed root that is marked or of an earlier frame, and its members keep waiting until the root is taken again. A label absorbed into another root is freed once its move has been pushed and no word of the label buffer refers to it. While either pool of free labels is short of four, the move of an absorbed root of a single pixel is pushed in the cycle after its merge, ahead of the gather, when the queue offers two places. Such a root has no members, so it never waits as moving, and its label can be taken again three beats after the beat that absorbed it. A root that the other merge of the same beat joins may have gained a member, and is left to the gather. The merges of a sparse row are therefore spread over the following cycles and never cost the beat a place in the queue.
+A merge pushes no operation in its beat. The absorbed root keeps its table entry and is marked as moving, and the root that absorbed it is marked as merged. The graph gathers one merged root at a time: it compares the parent of every moving label with that root and pushes the move of the lowest such label of each bank, one per bank a cycle, into the same room as the closes. The compare is registered, so the gather waits one cycle after it takes a root, and one cycle after a merge that absorbs that root, which the compare of that cycle still names as a member of itself. A merge into the gathered root leaves its matched members in place, so moves go on, but the gather does not end in the cycle after it, whose compare misses the new members. Moves go before closes, except while a marked close is overdue and the gathered root is neither marked nor of an earlier frame. When no moving label is left, the root is no longer merged. A merged root's close is not picked, so its close follows every move into it in the queue. A root absorbed while its own members wait takes them along, since the merge rewrites their parents, and a move pushed to the old root before that is followed by the old root's own move. The next root to gather is the lowest merged root, taking closed droplets of an earlier frame first, then marked ones, then closed droplets. While a marked close is overdue, the gather of a root that is neither marked nor of an earlier frame gives way to a closed root that is marked or of an earlier frame, and its members keep waiting until the root is taken again. A label absorbed into another root is freed once its move has been pushed and no word of the label buffer refers to it. While either pool of free labels is short of four, the move of an absorbed root of a single pixel is pushed in the cycle after its merge, ahead of the gather, when the queue offers room for two moves. Such a root has no members, so it never waits as moving, and its label can be taken again three beats after the beat that absorbed it. A root that the other merge of the same beat joins may have gained a member, and is left to the gather. The merges of a sparse row are therefore spread over the following cycles and never cost the beat a place in the queue.
 
 Photon count and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~
