@@ -4,14 +4,14 @@ Madtom-DPA is the droplet photon-assignment block of an XPCS detector back-end. 
 
 ## Status
 
-The RTL at the head is ahead of the last signed-off release. It mends four faults of the labeler of release 1.6, and its layout has not been finished or signed off (see below). Release 1.6, built from the RTL of f120d14, remains the last finished and signed-off layout, and the figures of the table below are of release 1.6 unless a row names another run. The RTL changes of the head (commits 288da0d, 0531a55, 0de323c and 5bf5ebf; specification, Labeling and Closing; design review R26 and R27):
+The RTL at the head is ahead of the last signed-off release. It mends five faults of the labeler of release 1.6, and its layout has not been finished or signed off (see below). Release 1.6, built from the RTL of f120d14, remains the last finished and signed-off layout, and the figures of the table below are of release 1.6 unless a row names another run. The RTL changes of the head (commits 288da0d, 0531a55, 0de323c, 5bf5ebf and 66d1a56; specification, Labeling and Closing; design review R26 to R28):
 
 - The sweep marks the closes of merged droplets too, the gather takes marked roots first, and while a marked close is overdue, the gather of an unmarked root gives way, so the words of a dense frame that leave without cnt_dense keep their counts.
 - The gather waits a cycle after its root is absorbed, so that root is no longer moved onto itself and its droplet is no longer lost.
 - A label whose latest pixel lies 64 beats back retires without the release of its row, and while labels are short, the move of an absorbed single-pixel root is pushed in the cycle after its merge, so a row of 128 singles chained by the next row finds a label after every overflow close.
-- Moves go on while roots merge into the gathered root, and while labels are plentiful, the queue takes a move only while it holds fewer than three moves and six entries, so a chain of singles followed by two new droplets a beat drops nothing.
+- A move is pushed only while, beyond its own place, the queue keeps two places for the beat and three for every move that it holds, since a move at the head issues alone. While a marked close is overdue, closes keep the beat's two places, and only when the next sweep still finds one waiting do closes and moves take any free place. Chained singles of both banks then drop no run at any start cycle of the frame. This rests on simulation, not on a bound, and the specification names the cases that the reserve does not cover.
 
-The label_chains frame of ``+test=singles`` and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6 and pass at the head (runs/runs.rst, Labeler faults of release 1.6). CI on a clean clone of 06efe1a (the RTL of 5bf5ebf) with an empty HOME passed every step in 1,629 s: design, bench (17 of 17 items, the runs 73 s in all), coverage (99.66% of lines, 99.24% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of 0de323c. Synthesis of 5bf5ebf gives 149,752 cells, 248 under the 150,000 that sign-off allows (0de323c gave 150,477). The dense frames of ``+test=exhaust`` flag 15,869 words with DROPPED_RUNS 31, against 20,017 and 46 on release 1.6. The layout of 5bf5ebf, in a clean clone by ``make route THREADS=4 LATE_THREADS=8``, reached repair on global-route parasitics at +8.4 ps setup and +9.1 ps hold at FF (repair-16), but global route left 1,364 overflows (grt-24, against 21 on release 1.6), and its detailed route had finished only its first pass, with 63,493 violations (route-20), when this was written.
+The label_chains, chain_a and chain_b frames of ``+test=singles``, each played at all 32 start cycles modulo the sweep, and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6, the chain frames also on that of 5bf5ebf (17, 16 and 6 of the 32 start cycles), and all pass at the head (runs/runs.rst, Labeler faults of release 1.6, and Start-phase drops of chained singles). CI on a clean clone of af77575 with an empty HOME passed every step in 1,536 s: design, bench (17 of 17 items, the runs 123 s in all, over the 40 s that the bench is held to, because the chain frames are played 96 times), coverage (99.52% of lines, 99.12% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of af77575. Synthesis no longer keeps abc's buffers, which placement removed before it placed, and gives 135,356 cells against the 150,000 that sign-off allows (149,752 on 5bf5ebf with them). The dense frames of ``+test=exhaust`` flag 4,060 words with DROPPED_RUNS 17, against 20,017 and 46 on release 1.6. The layout of af77575 (placement -87.7 ps, 2026-12-31-place-30) had not been finished when this was written; runs/runs.rst gives the stages that it reached.
 
 Release 1.6 is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run 2026-12-28-signoff-14), on the routed, filled GDS of route-19 and eco-16, from the RTL of f120d14. Setup at SS is +10.0 ps and the closest hold is +5.0 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.8 mW) and IR drop (0.65%) pass. The own four-state check now passes on the routed netlist too (four-state-11). The figures of the table below are those of release 1.6 unless a row names another run.
 
@@ -31,7 +31,7 @@ Release 1.5 mended faults of function found on release 1.4, each with a testbenc
 
 The outline is fixed in flow/config.tcl at the numbers of release 1.4 (core 284.256 x 140.400 um, die 288.576 x 144.720 um, eight macro corners), and the floorplan check holds it.
 
-Still open (signoff/pending): the head has no finished layout, its synthesis is 248 cells under the limit, global route still overflows (21 on grt-22), the placed instance count is far above the estimate, mutants survive with written reasons, and CI and the bench take longer than their aims on a shared machine.
+Still open (signoff/pending): the head has no finished layout, global route still overflows (21 on grt-22), the placed instance count is far above the estimate, mutants survive with written reasons, and CI and the bench take longer than their aims on a shared machine.
 
 Runs are recorded in runs/runs.rst, and runs/signoff.csv holds the figures of the latest sign-off run.
 
