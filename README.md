@@ -11,7 +11,7 @@ The RTL at the head is ahead of the last signed-off release. It mends five fault
 - A label whose latest pixel lies 64 beats back retires without the release of its row, and while labels are short, the move of an absorbed single-pixel root is pushed in the cycle after its merge, so a row of 128 singles chained by the next row finds a label after every overflow close.
 - A move is pushed only while, beyond its own place, the queue keeps two places for the beat and three for every move that it holds, since a move at the head issues alone. While a marked close is overdue, closes keep the beat's two places, and only when the next sweep still finds one waiting do closes and moves take any free place. Chained singles of both banks then drop no run at any start cycle of the frame. This rests on simulation, not on a bound, and the specification names the cases that the reserve does not cover.
 
-The label_chains, chain_a and chain_b frames of ``+test=singles``, each played at all 32 start cycles modulo the sweep, and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6, the chain frames also on that of 5bf5ebf (17, 16 and 6 of the 32 start cycles), and all pass at the head (runs/runs.rst, Labeler faults of release 1.6, and Start-phase drops of chained singles). CI on a clean clone of af77575 with an empty HOME passed every step in 1,536 s: design, bench (17 of 17 items, the runs 123 s in all, over the 40 s that the bench is held to, because the chain frames are played 96 times), coverage (99.52% of lines, 99.12% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of af77575. Synthesis no longer keeps abc's buffers, which placement removed before it placed, and gives 135,356 cells against the 150,000 that sign-off allows (149,752 on 5bf5ebf with them). The dense frames of ``+test=exhaust`` flag 4,060 words with DROPPED_RUNS 17, against 20,017 and 46 on release 1.6. The layout of af77575 (placement -87.7 ps, 2026-12-31-place-30) had not been finished when this was written; runs/runs.rst gives the stages that it reached.
+The label_chains, chain_a and chain_b frames of ``+test=singles``, each played at all 32 start cycles modulo the sweep, and the dense_reset, checker_band and checker_frame frames of ``+test=exhaust`` fail on the RTL of release 1.6, the chain frames also on that of 5bf5ebf (17, 16 and 6 of the 32 start cycles), and all pass at the head (runs/runs.rst, Labeler faults of release 1.6, and Start-phase drops of chained singles). CI on a clean clone of af77575 with an empty HOME passed every step in 1,536 s: design, bench (17 of 17 items, the runs 123 s in all, over the 40 s that the bench is held to, because the chain frames are played 96 times), coverage (99.52% of lines, 99.12% of branches), mutants (100% of 30 and 85% of 20 in control logic, the three survivors of signoff/pending), placement of the flow, the early sign-off run and the floorplan check. The own four-state check passes on the RTL of af77575. Synthesis no longer keeps abc's buffers, which placement removed before it placed, and gives 135,356 cells against the 150,000 that sign-off allows (149,752 on 5bf5ebf with them). The dense frames of ``+test=exhaust`` flag 4,060 words with DROPPED_RUNS 17, against 20,017 and 46 on release 1.6. The layout of af77575, in a clean clone by ``make route THREADS=4 LATE_THREADS=8``, reached -87.7 ps after placement (place-30), +0.9 ps after the tree (cts-25), 689 global-route overflows (grt-25, against 21 on release 1.6, over the labeler east of the label buffer), +10.2 ps at SS and +7.7 ps hold at FF after repair (repair-17), and 12 router violations after the five passes of the route stage (route-21, against 6 in route-19 of release 1.6). Its eco stage, finish and sign-off had not run when this was written, so the head is not laid out. Gate-level simulation of its synthesized netlist passes every bench run from all four initial states.
 
 Release 1.6 is the signed-off release: SIGNOFF PASS in func and shift at SS, TT and FF, 28 checks passing (run 2026-12-28-signoff-14), on the routed, filled GDS of route-19 and eco-16, from the RTL of f120d14. Setup at SS is +10.0 ps and the closest hold is +5.0 ps at FF. Routing, DRC, LVS, the proof against the RTL, equivalence, gate-level simulation, slew, clocks, power (71.8 mW) and IR drop (0.65%) pass. The own four-state check now passes on the routed netlist too (four-state-11). The figures of the table below are those of release 1.6 unless a row names another run.
 
